@@ -1,0 +1,443 @@
+Iringa-DMC plan
+===============
+
+Iringa-DMC is the motion compensation engine of a set-top MPEG-2 decoder that
+shows 1080-line pictures on SD outputs. It keeps reference pictures as reduced
+blocks, the 4 x 4 low-frequency DCT coefficients of each 8 x 8 block, and
+forms every prediction in that reduced DCT domain. The engine is built in
+IHP SG13G2 for a 120 MHz core clock at the slow corner (1.08 V, 125 C). It
+has two levels: the top ``iringa_dmc`` with its own control logic and six
+SRAMs, and four copies of the hardened lane partition ``dmc_lane``, each with
+three SRAMs. The ports, formats, registers and arithmetic are given in the
+interface specification. This document gives the structure, the floorplan,
+the clocks and the budgets, with the figures that size them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - Top
+     - ``iringa_dmc``
+     - 1
+     - 13,000 of its own
+     - 6 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - Lane partition
+     - ``dmc_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 15,000 each
+     - 2 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+       1 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+
+The flat design holds about 4 x 15,000 + 13,000 = 73,000 cells and 18 SRAMs.
+The lane parameter ``MULTIPLIERS`` sets the number of multiplier slices per
+lane. The field-predicted worst case needs at least 4 (see Throughput), and
+the value is fixed at first synthesis to the one of 4 to 6 whose lane cell
+count comes nearest 15,000.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Memories
+     - Job
+   * - AHB slave
+     - top
+     - ``hclk``
+     -
+     - registers, table loading, status
+   * - Register crossing
+     - top
+     - both
+     -
+     - request and acknowledge handshake between ``hclk`` and ``core_clk``
+   * - Dispatcher
+     - top
+     - ``core_clk``
+     -
+     - macroblock beats to block jobs and terms, lane choice, bank slots,
+       fetches, each lane's clock enable
+   * - Reference router
+     - top
+     - ``core_clk``
+     -
+     - read requests, and return beats to the lane banks
+   * - Residual buffer
+     - top
+     - ``core_clk``
+     - 3 x 2P 512x32
+     - residual beats in arrival order, read by residual index
+   * - Collector
+     - top
+     - ``core_clk``
+     - 3 x 2P 512x32
+     - finished blocks, released in job order on the writeback port
+   * - Lane control
+     - lane
+     - gated ``core_clk``
+     -
+     - job queue, term sequencer, operand prefetch
+   * - Lane banks
+     - lane
+     - gated ``core_clk``
+     - 2 x 1P 512x64
+     - 256 reference blocks, two rows of each in each bank
+   * - Shift table
+     - lane
+     - gated ``core_clk``
+     - 1P 64x64
+     - the 16 matrices ``U(0)`` to ``U(15)``
+   * - Multiplier array
+     - lane
+     - gated ``core_clk``
+     -
+     - row, column and mask passes
+   * - Accumulator
+     - lane
+     - gated ``core_clk``
+     -
+     - ``F0`` and ``F1``, average, residual add and saturation
+
+A command macroblock becomes six block jobs. The dispatcher expands each job
+into terms, one per reference block, gives each term a bank slot in the
+chosen lane and queues one read request per term for that lane. The router
+takes requests from the four lanes' queues in turn, so that no lane receives
+two blocks in a row while another lane waits, and steers the two return
+beats of each request to the lane's banks. The lane starts a job when all of
+its blocks have landed. It reads the next term's block and table rows during
+the current term, so bank writes never stall a term. The finished block goes
+to the collector slot of its job number, and the collector sends blocks out
+in job order.
+
+Field prediction
+----------------
+
+A field-predicted macroblock of a frame picture predicts each output field
+from its own vector. In the reduced domain a field pass reads rows of one
+parity, interpolating between rows two apart. The interface specification
+writes each field pass as two whole-row shifts weighted by the vector's
+quarter-line fraction, so that the operands come from the frame shift
+matrices ``U(0)``, ``U(4)``, ``U(8)`` and ``U(12)`` already in the table, and
+adds it into an accumulator of its own field (``F0`` or ``F1``). The rows of the
+other parity in each accumulator are wrong, so a mask pass keeps the even
+rows of ``F0`` and the odd rows of ``F1`` by one more matrix pass,
+``P = F1 + MP (F0 - F1)``. The mask is exact because ``MP = C diag(1, 0, 1, 0) C^T``
+selects whole spatial rows. The 16 x 8 prediction of field pictures uses the
+same structure with the half mask ``MH``. So the 64-word table serves every
+prediction type, and a field pass needs no table words of its own. The model
+tests hold the field and 16 x 8 results against a direct spatial
+computation.
+
+Throughput
+----------
+
+A slice forms two products and their sum each cycle. A pass has 32 steps, so
+it takes ``ceil(32 / M)`` cycles at ``M`` slices, and a term takes two passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MULTIPLIERS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Cycles per dense term
+     - 32
+     - 22
+     - 16
+     - 14
+     - 12
+   * - Worst frame block, 8 terms (cycles)
+     - 256
+     - 176
+     - 128
+     - 112
+     - 96
+   * - Worst field block, 16 terms and a mask pass (cycles)
+     - 528
+     - 363
+     - 264
+     - 231
+     - 198
+   * - Four lanes, frame worst case (M blocks/s)
+     - 1.88
+     - 2.73
+     - 3.75
+     - 4.29
+     - 5.00
+   * - Four lanes, field worst case (M blocks/s)
+     - 0.91
+     - 1.32
+     - 1.82
+     - 2.08
+     - 2.42
+
+The need is 1920 x 1088 / 256 x 6 x 30 = 1.469 M blocks/s. Only 4 or more
+slices meet it in the field worst case, which 1080-line interlaced B pictures
+reach. Slices step through a pass in 32 whole steps, so with 5 or 6 slices the
+last cycle of a pass is partly idle, and the cycle counts above include that.
+
+Memory bandwidth follows from the same figures. A worst frame block reads 8
+blocks, 16 return beats, in 128 cycles per lane, so four lanes need 0.5 beats
+per cycle of the one-beat-per-cycle return port. The field worst case reads 16
+blocks, 32 beats, in 264 cycles per lane, so 0.48 beats per cycle.
+
+Fixed latencies
+---------------
+
+The reference path is five cycles from the memory return port to the bank
+write. A beat presented on ``mrd_data`` in cycle t passes these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge at the end of
+     - Register
+     - Place
+   * - t
+     - port register, with the tag of the request at the head of the
+       outstanding queue
+     - top, north band at the channel's spine end
+   * - t + 1
+     - route register, drives the lane's ``ref_`` port
+     - top, band beside the lane's port group
+   * - t + 2
+     - lane input register
+     - lane, at its port edge
+   * - t + 3
+     - bank write register, drives the SRAM pins
+     - lane, beside the bank pins
+   * - t + 4
+     - SRAM write
+     - lane bank
+
+The tag lookup happens in the port stage, so no stage can be removed and none
+may be added. Bank writes take priority over the lane's reads, and requests
+are issued only while the outstanding queue has room, so ``mrd_ready`` is low
+only in reset and the path never stalls.
+
+Averaging, residual addition and saturation take one cycle, from the
+registered accumulator ``P`` and the registered residual to the registered
+12-bit result. The project's own script measures both latencies on the final
+netlist.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Setup uncertainty
+     - Hold uncertainty
+     - Period, scan shift
+   * - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - 0.25 ns
+     - 0.05 ns
+     - 40 ns
+   * - ``hclk``
+     - 10 ns (100 MHz)
+     - 0.30 ns
+     - 0.05 ns
+     - 40 ns
+
+Every path is timed with 5% on-chip variation, early and late, at the slow
+corner with maximum RC and the fast corner with minimum RC. The clocks are
+asynchronous. Register writes, table words and status cross through a
+request and acknowledge handshake whose data is held while the request is
+synchronized. Each crossing path is bounded at 8.333 ns.
+
+``core_rst_n`` is asserted asynchronously and released through a reset
+synchronizer. ``hresetn`` is released on an ``hclk`` edge and drives the fabric
+registers directly, so the AHB slave takes a transfer in the first cycle
+after it rises. It is timed as an ``hclk`` input with recovery and removal
+checks. Each reset reaches the other domain only through a two-stage
+synchronizer that passes its assertion and its release, and acts there as a
+synchronous clear of that domain's half of the crossing. This is why a reset
+must last at least two ``hclk`` periods plus the synchronizer's resolution
+time, which the 40 ns minimum covers with margin.
+
+The SRAM read paths
+~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the 512-word macros have a read clock-to-output of 6.42 to
+6.86 ns and the table 5.15 to 5.46 ns. With 0.25 ns uncertainty and 5%
+derate on 8.333 ns (0.42 ns), 0.8 to 1.2 ns remains for the 512-word macros.
+So every read output goes straight into a flip-flop beside the macro's pins,
+with no logic in front of it, and every SRAM input comes from a register.
+The inputs' hold requirements of 0.3 to 1.4 ns at the slow corner are met by
+delay cells in front of the pins, for which the bands beside the macros leave
+room.
+
+Lane clock gating
+~~~~~~~~~~~~~~~~~
+
+The first cell after each lane's ``core_clk`` port is a root clock gate whose
+enable is the lane's ``clk_en`` port. The dispatcher drives ``clk_en`` from a
+flip-flop at that lane's port group with no logic after it. The enable is
+high from two cycles before a lane's first transfer until four cycles after
+its last job has left the collector, its last fetch has landed and any table
+write has been taken, so a lane that is still waiting for the collector keeps
+its clock. With no job queued and the AHB quiet, all four lane trees stop.
+
+The top's tree reaches each lane port early by the lane's own insertion
+delay, so that lane and top registers are clocked together. The root gate
+therefore sees its clock about one lane insertion delay ``L`` before the
+dispatcher's flip-flop, and the enable path has ``8.333 - L - 0.25`` ns less
+the gate's setup time and the derates. With ``L`` near 1 ns this leaves about
+6.5 ns for a flip-flop's clock-to-output and the wire from the port group,
+which is ample.
+
+The top's own registers are gated by ``sg13g2_slgcp_1`` cells that synthesis
+infers from the RTL enables. Their test enable is ``scan_en``, so every gate is
+open in scan shift.
+
+Scan
+~~~~
+
+Scan is full. Chains are split by clock domain and by level. Each lane has two
+chains through its ``scan_in[1:0]`` and ``scan_out[1:0]`` ports, the top's core
+domain has three and its ``hclk`` domain one, which gives the twelve top-level
+chains. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Utilization is standard-cell and macro area over the core area, as OpenROAD
+and the sign-off figure count it. For the top's own logic the core area is
+the die's core less the four lane outlines. The starting targets are 54% in
+the lane and 52% for the top's own logic.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - Macros
+     - 350,694 um2
+     - 2 x 784.48 x 191.34 + 784.48 x 64.36
+   * - Standard cells
+     - about 300,000 um2, an estimate
+     - 15,000 cells at 20 um2
+   * - Core
+     - about 1,205,000 um2 (1,525 x 795 um)
+     - (300,000 + 350,694) / 0.54
+   * - Macro column
+     - 805 x 548 um
+     - two banks, a 60 um logic channel between them, the table, 20 um
+       halos
+
+The lane is drawn as ``u_lane0`` (north-west, orientation R0). The two banks
+stand in the north-west corner, the upper one with its pins facing down and
+the lower one mirrored, with its pins facing up, so that the bank write
+registers and read capture registers of both sit in the 60 um channel between
+them. The table stands below them with its pins facing down toward the
+multiplier array. The lane's logic fills the area between the macros and the
+south edge, where every port lies, grouped by prefix (``ref_``, ``job_``,
+``rsd_``, ``out_``, ``tbl_``, then ``clk_en``, clock, reset and scan) on Metal2
+and Metal4.
+
+Signals route on Metal1 to Metal5. The grid is on Metal5, crossing the SRAMs'
+Metal4 supply pins, and on TopMetal1, where the supply pins of the lane are.
+A 320 um corridor along the lane's inner (east) edge has no TopMetal1
+straps, so the top can route its own TopMetal1 wires across the lane there. A
+TopMetal1 wire needs 1.64 um width and 1.64 um space and takes every other
+2.28 um track, so the corridor holds 320 / 4.56 = 70 crossings.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - Macros
+     - 903,901 um2
+     - 6 x 685.49 x 219.77
+   * - Standard cells
+     - about 312,000 um2, an estimate
+     - 13,000 cells at 24 um2
+   * - Own region
+     - about 2,338,000 um2
+     - (312,000 + 903,901) / 0.52
+   * - Spine
+     - 3,090 x 730 um
+     - two SRAM rows back to back (2 x 219.77 + 40), two 120 um bands, halos
+   * - Die
+     - about 3,120 x 2,340 um
+     - two lanes and a 40 um channel across, two lane rows and the spine
+       down, 15 um margins, 4:3
+
+The lanes stand at the four corners: ``u_lane0`` north-west (R0), ``u_lane1``
+north-east (MY), ``u_lane2`` south-west (MX) and ``u_lane3`` south-east (R180).
+Their macros are at the die's outer corners and their ports face the spine.
+The 40 um channels between ``u_lane0`` and ``u_lane1`` and between ``u_lane2``
+and ``u_lane3`` carry only wires and repeaters. Each holds 40 / 0.48 = 83
+tracks on each of Metal2 and Metal4.
+
+The spine's six SRAMs stand in two rows of three, back to back across the
+middle, with 20 um halos. The collector row faces north and the residual
+buffer row faces south. Each band between an SRAM row and its two lanes is
+about 120 um tall and holds the SRAM interface registers with their hold
+delay cells and the top-side registers of the lanes' ports. The port
+registers of the north and south pins sit in the bands at the channels' spine
+ends. The dispatcher and the command and residual inputs take the west end of
+the spine, the AHB slave and register crossing the south band near the south
+channel, and the router and writeback output the north band near the north
+channel.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - North
+     - memory read return (98 nets) at the mouth of the north channel; read
+       request and writeback (133 nets) over the corridors of ``u_lane0`` and
+       ``u_lane1``
+     - Metal2 and Metal4 in the channel, TopMetal1 over the lanes
+   * - West
+     - command and residual, on the spine's west end
+     - Metal3 and Metal5
+   * - South
+     - AHB-Lite, clocks, resets and scan, at the mouth of the south channel and
+       over the corridors of ``u_lane2`` and ``u_lane3``
+     - Metal2 and Metal4 in the channel, TopMetal1 over the lanes
+
+The return's first stage has 8.333 - 4.5 - 0.25 = 3.58 ns, less derates, to
+cross from the north pins to the port register at the channel's spine end.
+
+The top routes signals through TopMetal1 and carries its grid on TopMetal1
+and TopMetal2. It joins each lane's TopMetal1 supply pins from TopMetal2.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared between the levels, 1.5% in
+each, because a lane's drop adds to the top's drop at its supply pins. Idle
+power is the standard-cell power of an idle run as a share of the sustained
+run, at most 15%. It rests on the lane root gates: with all four lane trees
+stopped, only the top's gated registers, the ungated tree trunk and leakage
+remain.
