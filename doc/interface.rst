@@ -222,13 +222,24 @@ A macroblock averages two predictions when ``vectors`` is 2 with ``kind`` 0, or
 4 with ``kind`` 1 or 2. A non-intra macroblock with no vectors has a zero
 prediction. Vector fields that the kind does not use are ignored.
 
+The beats that follow a macroblock beat, as many as its ``vectors`` field
+names, are taken as its vector beats whatever their kind bits say. A
+``vectors`` value above 4 counts as 4. A vector beat that arrives with no
+macroblock waiting has no effect. ``kind`` 3 is taken as 0, and a picture
+``structure`` of 0, which is also the value after a core reset, as a frame
+picture. In a P field picture, a skipped macroblock's vector has ``s`` equal to
+the parity of the current field.
+
 Block jobs
 ----------
 
 Every macroblock gives six block jobs, in the order Y0, Y1, Y2, Y3, Cb, Cr. Each
 job gets the next job number (modulo 256). A job is coded when ``intra`` is set
 or its ``cbp`` bit is set, and each coded job takes the next residual index
-(the count of coded jobs modulo 256). Job numbers and residual indexes restart
+(the count of coded jobs modulo 256). A job that is not coded carries, in its
+header, the index that the next coded job will take. An intra job has no mask
+and does not average. Every other job takes its mask and its average flag from
+its macroblock's kind and vectors, also when it has no terms. Job numbers and residual indexes restart
 from 0 after a core reset only.
 
 Luma block ``i`` has block column ``bx = 2 * mb_x + (i & 1)`` and block row
@@ -275,9 +286,13 @@ zero otherwise. The rows that parity ``f`` reads lie in blocks ``b0`` and
 ``b0 + 1``, where ``b0 = (4 * by + f + d) >>> 2``. For each of the two blocks ``b``
 the vertical operand has part 1 ``M(4 * by + d - 4 * b)`` with weight
 ``4 - phi`` and, when ``phi`` is not 0, part 2 ``M(4 * by + d + 2 - 4 * b)`` with
-weight ``phi``. A block whose two parts are both zero gives no term. Each
-vertical block pairs with each horizontal block, so a field vector gives up to
-4 terms.
+weight ``phi``. A block gives a term only when one of its parts with a
+non-zero weight reads the block for an output row of parity ``f``, that is
+when ``0 <= i + e <= 3`` for the part's shift ``e`` and some ``i`` in ``f`` and
+``f + 2``. This drops the lower block of a whole-line vector whose rows all lie
+in the upper one, which also keeps the reads inside the reference picture.
+Each vertical block pairs with each horizontal block, so a field vector gives
+up to 4 terms.
 
 These operands also fill rows of the other parity, and those rows are wrong.
 The mask pass below removes them.
@@ -285,9 +300,9 @@ The mask pass below removes them.
 Term order and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A job's terms follow the macroblock's vector beats in order, and within a
-vector the vertical blocks (upper first), then the horizontal blocks (left
-first). Each term adds into one of two accumulators, ``F0`` and ``F1``.
+A job's terms follow the macroblock's vector beats in order. Within a vector
+they run upper-left, upper-right, lower-left, lower-right, so the vertical
+block is the outer loop. Each term adds into one of two accumulators, ``F0`` and ``F1``.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +334,8 @@ has at most 16 terms (four vectors of four terms).
 Reference addresses
 ~~~~~~~~~~~~~~~~~~~
 
-A term's reference block at column ``ax + b`` and row ``ay + a`` (or ``b`` for a
-field vector) is read from byte address
+A term's reference block, at its column (``ax`` or ``ax + 1``) and its row
+(``ay`` or ``ay + 1``, or for a field vector ``b0`` or ``b0 + 1``), is read from byte address
 ``REF_BASE[dir][p][plane] + 32 * (row * stride + column)``, modulo 2^32.
 ``stride`` is ``PIC_STRIDE`` for luma and ``PIC_STRIDE >> 1`` for chroma. The
 parity index ``p`` is ``s`` in a field picture and 0 in a frame picture. The

@@ -1,0 +1,1 @@
+"""Iringa-DMC reference model"""
