@@ -407,7 +407,8 @@ is zero where its part is absent. Frame terms have ``phi`` = 0.
 
 ``T`` has 2 fraction bits. ``F0`` and ``F1`` are 24-bit and cleared at the start
 of each job. They cannot overflow: every ``|R|`` is below 2^18 and a job has
-at most 16 terms.
+at most 16 terms, so ``|F0|`` and ``|F1|`` stay below 2^22, and a lane may keep
+``F0 - F1`` in place of ``F0``.
 
 Completion
 ~~~~~~~~~~
@@ -697,8 +698,17 @@ Lane partition ports
      - 0
 
 The top allocates the bank slots of each lane as a ring, one slot per term, in
-dispatch order, and sends a lane's reference blocks in that order. The lane
+dispatch order, and sends a lane's reference blocks in that order, beat 0 of
+each block before its beat 1. It rewrites a slot only after the job that used
+it has sent its last ``out_`` beat. The lane
 counts landed blocks and starts a job once all of its blocks have landed.
 The top raises ``clk_en`` at least two cycles before any transfer to the lane,
 and keeps it high while the lane holds a job, a fetch for it is outstanding or
 a table write for it is pending, and for four cycles after.
+
+The lane asks for one job's residual at a time. The two ``rsd_valid`` beats come
+only in answer to a request, at least one cycle after it. The lane presents at
+most one ``out_`` beat every two cycles. In a job without a mask, terms with
+accumulator 0 do not change the result. The order of the steps within a pass,
+and how steps with zero entries are skipped, are the lane's own choice, since
+the result does not depend on them.
