@@ -125,7 +125,9 @@ The picture beat copies every picture register (``PIC_STRIDE`` and
 ``REF_BASE``) from its pending to its active copy. Register writes that
 completed on AHB before the picture beat was accepted on the command port
 apply to the picture that it starts. Later writes wait for the next picture
-beat. The active copy is what every macroblock of the picture uses.
+beat. The active copy is what every macroblock of the picture uses. At most two
+picture beats wait behind the macroblocks of earlier pictures. A third waits
+on the command port.
 
 .. list-table:: Macroblock beat, kind 2
    :header-rows: 1
@@ -568,9 +570,13 @@ taken as single transfers. ``ahb_hprot`` is ignored.
      - bit 0: idle (no command, job, fetch or writeback in flight),
        bits [31:16]: jobs written back, modulo 2^16
 
-Reads of a write-only register return 0. The table write lands in each
-selected lane once the lane is between jobs. ``TBL_DATA_HI`` completes on AHB
-when the core domain has taken the word, not when every lane has written it.
+Reads of a write-only register return 0, and a write to a read-only register
+completes with OKAY and has no effect. The table write lands in each selected
+lane once every job dispatched to that lane before it has been written back.
+A ``TBL_DATA_HI`` write completes on AHB when the previous table word has landed
+in every lane of its mask, so a second word can wait for a busy lane to drain.
+A core-side access takes about six wait states. After ``hresetn`` alone, the
+first core-side access may take up to four more.
 
 Resets
 ------
@@ -706,8 +712,12 @@ The top raises ``clk_en`` at least two cycles before any transfer to the lane,
 and keeps it high while the lane holds a job, a fetch for it is outstanding or
 a table write for it is pending, and for four cycles after.
 
-The lane asks for one job's residual at a time. The two ``rsd_valid`` beats come
-only in answer to a request, at least one cycle after it. The lane presents at
+A lane holds a job from its header beat until the collector has taken the
+job's last ``out_`` beat. The lane may hold back a job's term beats until all
+of its blocks have landed, so the top issues a job's reads without waiting
+for the lane to take its term beats. The lane asks for one job's residual at a
+time. The two ``rsd_valid`` beats come only in answer to a request, in the
+second and third cycles after the request is taken. The lane presents at
 most one ``out_`` beat every two cycles. In a job without a mask, terms with
 accumulator 0 do not change the result. The order of the steps within a pass,
 and how steps with zero entries are skipped, are the lane's own choice, since
