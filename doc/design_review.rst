@@ -70,8 +70,10 @@ their record in ``runs/``.
      - Bursts of return beats to one lane stalled term reads and cut
        throughput to about 3.3 M blocks/s.
      - medium
-     - The router takes requests from the lanes in turn, and the lane reads
-       each term's block one term ahead.
+     - Successive jobs go to the lanes in turn, so one lane's reads arrive
+       while the others compute, and the lane reads each term's block one
+       term ahead. Reads stay in job order, which keeps the memory stream
+       independent of the lane choice.
      - ``workload``: memory model with latency and bursts,
        ``FIGURE mblocks_per_s`` against 3.75 at ``MULTIPLIERS`` = 4
    * - R7

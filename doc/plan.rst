@@ -111,10 +111,11 @@ Units and data flow
 
 A command macroblock becomes six block jobs. The dispatcher expands each job
 into terms, one per reference block, gives each term a bank slot in the
-chosen lane and queues one read request per term for that lane. The router
-takes requests from the four lanes' queues in turn, so that no lane receives
-two blocks in a row while another lane waits, and steers the two return
-beats of each request to the lane's banks. The lane starts a job when all of
+chosen lane and queues one read request per term. Successive jobs go to the
+lanes in turn, so the reads of one job arrive together while the other lanes
+work on the terms of earlier jobs. Reads leave in job order, which keeps the
+memory stream independent of the lane choice. The router steers the two
+return beats of each request to the lane's banks. The lane starts a job when all of
 its blocks have landed. It reads the next term's block and table rows during
 the current term, so bank writes never stall a term. The finished block goes
 to the collector slot of its job number, and the collector sends blocks out
