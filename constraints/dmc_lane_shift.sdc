@@ -1,0 +1,25 @@
+# Lane scan shift constraints
+
+set period 40.0
+source constraints/dmc_lane_common.tcl
+
+# Shift mode
+# Shift holds scan_en and test_mode at 1: every scan flop takes its SCD input
+# and every clock gate is forced open through its SCE pin.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port budgets
+# Every port gets a quarter of the shift period on the top's side, as the top
+# gives its own ports in shift.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set data_inputs [get_ports -filter "direction == input" {ref_* job_* rsd_* out_* tbl_* clk_en rst_n scan_in*}]
+set data_outputs [all_outputs]
+set shift_budget [expr {0.25 * $period}]
+
+set_input_delay {*}$outside -max $shift_budget $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max $shift_budget $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs

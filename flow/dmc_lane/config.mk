@@ -1,0 +1,94 @@
+# Lane partition flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LANE_FLOW := $(PROJECT_DIR)/flow/dmc_lane
+export COMMON_FLOW := $(PROJECT_DIR)/flow/common
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = dmc_lane
+export DESIGN_NICKNAME = dmc_lane
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) -c "import glob, json; \
+  files = json.load(open('$(PROJECT_DIR)/designs/dmc_lane.json'))['files']; \
+  print(' '.join(sorted(set(p for f in files for p in glob.glob('$(PROJECT_DIR)/' + f)))))")
+export SDC_FILE = $(PROJECT_DIR)/constraints/dmc_lane_func.sdc
+export TIMING_SDC = $(SDC_FILE)
+
+# Memories
+export ADDITIONAL_LEFS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, where the lane's paths are judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The stock ABC script gives slow logic on this kit; the area script maps for
+# delay. Its buffers go at the floorplan, and placement buffers again.
+# flow/common/synth.tcl infers the clock gates and maps the slices' products
+# to Booth multipliers.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+# Synthesis gives 28,408 cells of 453,100 um2 without ABC's 1,705 buffers,
+# and 350,700 um2 of memories. At 54% of the core that asks for 1.49 mm2;
+# the planned 1,525 x 795 um outline, scaled at its aspect ratio, becomes
+# 3519 sites by 233 rows, 1689.12 x 880.74 um. Margins of 9.6 and 7.56 um keep
+# the core on the site grid.
+export DIE_AREA = 0 0 1708.32 895.86
+export CORE_AREA = 9.6 7.56 1698.72 888.30
+export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/post_floorplan.tcl
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(LANE_FLOW)/rows.tcl
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export CORRIDOR_WIDTH = 320
+
+# Placement
+# Scan chains are stitched after placement without pins, by location, and
+# pins.tcl places every port before the stock pin placer runs, which then
+# has nothing left to place. The global-placement hook checks the floorplan
+# and constraints against targets.json and stops the flow on a miss.
+export SCAN_CHAINS = 2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/post_global_place_skip_io.tcl
+export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
+export FLOORPLAN_TARGETS = $(LANE_FLOW)/targets.json
+export FLOORPLAN_CHECK = $(PROJECT_DIR)/scripts/check_floorplan.py
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl
+
+# Stock stage reports
+# clk_en gates the clock ahead of the port budgets' reference pin, and the
+# stock report_checks -from then never ends after the tree.
+# flow/common/report_placement.tcl reports the placed lane instead.
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree and repair
+# The kit's fanout limit of 8 binds the tree's leaves too. Port budgets count
+# from the built tree, so the stock repair after the tree is replaced by
+# flow/common/post_cts.tcl, which reads the SDC again first.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

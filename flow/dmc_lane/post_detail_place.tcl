@@ -1,0 +1,4 @@
+# Lane hook after detailed placement
+
+# Supplies of the repair buffers
+global_connect
