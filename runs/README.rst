@@ -1,0 +1,45 @@
+Runs
+====
+
+Every run that reached a stage and decided something is listed here, with the
+commit it was built from. Slack is at the slow corner (1.08 V, 125 C, maximum
+RC) with 5% derates and the specification's uncertainties. Placement figures
+are before the clock tree, with ideal clocks, so they are estimates of the
+routed result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - S1
+     - 7521d85
+     - lane
+     - synthesis, four ``MULTIPLIERS`` values
+     -
+     -
+     -
+     -
+     -
+     - see record
+     - ``s1_first_synthesis.rst``
+   * - L1
+     - 070f921
+     - lane
+     - detailed placement
+     - -0.776
+     - -38.13
+     - not run
+     - not run
+     - not run
+     - 588,350
+     - ``l1_lane_placed.rst``
