@@ -90,8 +90,11 @@ module dmc_core_registers (
     end else if (picture_write && picture_write_ready) begin
       if (access_register == REG_PIC_STRIDE) begin
         pending_stride <= access_data[7:0];
-      end else begin
-        pending_base[base_index*27 +: 27] <= access_data[31:5];
+      end
+      for (int index = 0; index < 12; index++) begin
+        if (access_register != REG_PIC_STRIDE && base_index == 4'(index)) begin
+          pending_base[index*27 +: 27] <= access_data[31:5];
+        end
       end
     end
   end

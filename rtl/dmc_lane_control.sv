@@ -347,7 +347,11 @@ module dmc_lane_control #(
         record_target[build_slot]      <= term_mask == 2'd0 || term[8];
         record_first[build_slot]       <= term_first;
         record_last[build_slot]        <= term_last;
-        record_mask[2*build_slot +: 2] <= term_mask;
+        if (build_slot) begin
+          record_mask[3:2] <= term_mask;
+        end else begin
+          record_mask[1:0] <= term_mask;
+        end
       end
     end
   end

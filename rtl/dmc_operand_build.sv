@@ -226,12 +226,17 @@ module dmc_operand_build (
       vertical_nonzero   <= 16'd0;
       horizontal_nonzero <= 4'd0;
     end else begin
-      if (build_fetch.valid && !build_fetch.horizontal && build_fetch.last) begin
-        vertical_nonzero[8*build_fetch.slot + 2*build_fetch.row +: 2] <= vertical_pairs;
-      end
-      if (build_fetch.valid && build_fetch.horizontal) begin
-        horizontal_nonzero[2*build_fetch.slot +: 2] <= horizontal_groups
-          | ((build_fetch.row == 2'd0) ? 2'b00 : horizontal_nonzero[2*build_fetch.slot +: 2]);
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int row = 0; row < 4; row++) begin
+          if (build_fetch.valid && !build_fetch.horizontal && build_fetch.last
+              && build_fetch.slot == 1'(slot) && build_fetch.row == 2'(row)) begin
+            vertical_nonzero[8*slot + 2*row +: 2] <= vertical_pairs;
+          end
+        end
+        if (build_fetch.valid && build_fetch.horizontal && build_fetch.slot == 1'(slot)) begin
+          horizontal_nonzero[2*slot +: 2] <= horizontal_groups
+            | ((build_fetch.row == 2'd0) ? 2'b00 : horizontal_nonzero[2*slot +: 2]);
+        end
       end
     end
   end
