@@ -39,7 +39,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=sweep",
+      "+test=table",
+      "+test=backpressure",
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",
