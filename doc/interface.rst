@@ -24,6 +24,10 @@ A block travels as two 96-bit beats. Beat 0 carries rows 0 and 1, beat 1 rows
 ``[12 * (4 * r + v) + 11 : 12 * (4 * r + v)]``. The memory return, residual,
 writeback and lane reference beats all use this layout.
 
+The two beats of a memory return need not come in consecutive cycles. Jobs
+are dispatched in job order, and a job's first read request follows its
+dispatch.
+
 Every valid/ready port transfers a beat in each cycle in which both are high
 at the rising edge of its clock. A source keeps its beat stable while valid is
 high and ready is low, and never drops valid before the transfer.
@@ -453,9 +457,9 @@ Residual buffer
 
 Residual beats fill 256 slots in arrival order, two beats a slot. A slot has a
 present bit that its second beat sets and the lane's read clears. The
-residual of index ``r`` lives in slot ``r``. ``res_ready`` is low while the slot
-that the next beat would fill still has its present bit set, so residual can
-run up to 256 blocks ahead of its commands. A coded job reads its slot only
+residual of index ``r`` lives in slot ``r``. Outside core reset, ``res_ready`` is
+high exactly when the slot that the next beat would fill has its present bit
+clear, so residual can run up to 256 blocks ahead of its commands. A coded job reads its slot only
 once the present bit is set, so residual can also arrive after its command.
 
 Collector and job limit
@@ -570,6 +574,7 @@ taken as single transfers. ``ahb_hprot`` is ignored.
      - bit 0: idle (no command, job, fetch or writeback in flight),
        bits [31:16]: jobs written back, modulo 2^16
 
+Register bits that the table does not name read as 0 and ignore writes.
 Reads of a write-only register return 0, and a write to a read-only register
 completes with OKAY and has no effect. The table write lands in each selected
 lane once every job dispatched to that lane before it has been written back.
@@ -610,8 +615,12 @@ Each reset enters the other domain through a synchronizer that passes both its
 assertion and its release, and acts there as a synchronous clear, so a
 running domain never sees a register cleared between its clock edges. The
 minimum length covers two ``hclk`` edges into the synchronizer, which is the
-slower path. While the core domain is in reset, ``cmd_ready``, ``res_ready``,
-``mrd_ready``, ``mrq_valid`` and ``wb_valid`` are low. The AHB slave takes a
+slower path. From the moment ``core_rst_n`` falls until the core domain leaves
+reset, ``cmd_ready``, ``res_ready``, ``mrd_ready``, ``mrq_valid`` and ``wb_valid``
+are low. The core reset synchronizer has two stages. While ``hresetn`` is low,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low. An address phase presented in
+the first cycle in which ``hresetn`` is high is taken at the end of that cycle.
+A core-side access that starts after ``STATUS`` bit 0 reads 1 gets ERROR. The AHB slave takes a
 transfer in the first ``hclk`` cycle after ``hresetn`` rises. The command port
 can take a beat in the second ``core_clk`` cycle after the reset synchronizer
 releases, and ``core_rst_n`` must stay high for 8 ``core_clk`` cycles before the
