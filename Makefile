@@ -36,3 +36,25 @@ signoff: lane-signoff top-signoff
 
 clean:
 	rm -rf build/*
+
+# Constraints and taps before routing
+LANE_GPL_ODB := build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/3_3_place_gp.odb
+TOP_SYNTH_V := build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/1_2_yosys.v
+
+lane-early: lane-gpl
+	$(SIGNOFF) run signoff/dmc_lane.toml --early $(LANE_GPL_ODB) --out build/signoff/dmc_lane.early
+
+top-early: top-synth lane-abstract
+	$(SIGNOFF) run signoff/iringa_dmc.toml --early $(TOP_SYNTH_V) --out build/signoff/iringa_dmc.early
+
+# Four-state reset check on the RTL
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+fourstate:
+	@mkdir -p build/fourstate
+	iverilog -g2012 -DFUNCTIONAL -o build/fourstate/rtl.vvp -s fourstate_tb tests/fourstate/fourstate_tb.sv rtl/*.sv \
+	  $(SRAM_MODELS) $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v 2> build/fourstate/compile.log
+	vvp -n build/fourstate/rtl.vvp | tee build/fourstate/run.log
+	grep -q "^FOURSTATE PASS" build/fourstate/run.log

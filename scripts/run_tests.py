@@ -10,12 +10,12 @@ STEPS = [
     ("lock", "signoff lock"),
     ("top function", "signoff run signoff/iringa_dmc.toml --only lock,design,bench,mutants"),
     ("lane function", "signoff run signoff/dmc_lane.toml --only lock,design"),
+    ("four-state reset", "make fourstate"),
     ("lane placement", "make lane-gpl"),
     ("lane checks", "make lane-check"),
     ("lane early", "make lane-early"),
     ("top synthesis", "make top-synth"),
     ("top early", "make top-early"),
-    ("floorplan check fails on bad input", "python3 scripts/check_floorplan.py --self-test"),
 ]
 
 

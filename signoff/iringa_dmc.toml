@@ -40,3 +40,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+# The four-state reset check catches an unreset control output
+[[fault]]
+patch = "tests/faults/wb_last_unreset.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL"
