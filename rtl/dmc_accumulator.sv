@@ -297,25 +297,97 @@ module dmc_accumulator #(
     assign residual[96*b +: 96] = residual_beat_data;
   end
 
+  // Decode the emitted row one-hot, a cycle ahead
+  // The row multiplexers then hang on flip-flops with no decoder in front.
+  // Row 0's flip-flop holds its select inverted, so that the lane's reset
+  // state stays all zeros.
+  logic [3:0] row_select;
+  logic       row_zero_off;
+  logic [3:1] row_other;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_zero_off <= 1'b0;
+      row_other    <= 3'b000;
+    end else if (emit_low) begin
+      row_zero_off <= 1'b1;
+      row_other    <= out_beat ? 3'b100 : 3'b001;
+    end else if (emit_high) begin
+      row_zero_off <= !out_beat;
+      row_other    <= out_beat ? 3'b000 : 3'b010;
+    end
+  end
+
+  assign row_select = {row_other, !row_zero_off};
+
   // Average, add the residual and saturate one row in one cycle
+  // With s = 3 for an averaging job and 2 otherwise, (P + 2^(s-1)) >>> s is
+  // P >>> s plus bit s-1 of P, so one twelve-bit add forms the result. The
+  // bits of P >>> s above bit 10 only decide saturation, from four equality
+  // flags beside that add.
   logic [47:0] result;
 
   for (genvar k = 0; k < 4; k++) begin : coefficient
-    logic signed [23:0] p_value;
-    logic signed [11:0] residual_value;
-    logic signed [14:0] residual_scaled;
-    logic signed [26:0] total;
-    logic signed [23:0] shifted;
+    logic [23:1] p_entry_value;
+    logic [11:0] residual_entry_value;
+    logic [23:1] p_value;
+    logic [11:0] residual_value;
+    logic [21:0] scaled;
+    logic        round_bit;
+    logic [10:0] high;
+    logic [11:0] low_sum;
+    logic        carry;
+    logic        sum_sign;
+    logic        high_minus_two;
+    logic        high_minus_one;
+    logic        high_zero;
+    logic        high_one;
+    logic        in_range;
 
-    assign p_value         = head_has_terms ? p_matrix[24*(8*out_beat + 4*out_half + k) +: 24] : 24'sd0;
-    assign residual_value  = head_coded ? residual[96*out_beat + 48*out_half + 12*k +: 12] : 12'sd0;
-    assign residual_scaled = head_average ? {residual_value, 3'b000} : {residual_value[11], residual_value, 2'b00};
-    assign total           = 27'(p_value) + 27'(residual_scaled) + (head_average ? 27'sd4 : 27'sd2);
-    assign shifted         = head_average ? 24'(total >>> 3) : 24'(total >>> 2);
+    // Select the row's P entry and residual; bit 0 of P never reaches the result
+    always_comb begin
+      p_entry_value        = 23'd0;
+      residual_entry_value = 12'd0;
+      for (int r = 0; r < 4; r++) begin
+        p_entry_value        = p_entry_value | (p_matrix[24*(4*r+k)+1 +: 23] & {23{row_select[r]}});
+        residual_entry_value = residual_entry_value | (residual[48*r+12*k +: 12] & {12{row_select[r]}});
+      end
+    end
 
-    assign result[12*k +: 12] = (shifted > 24'sd2047)  ? 12'h7FF
-                              : (shifted < -24'sd2048) ? 12'h800
-                              : shifted[11:0];
+    assign p_value        = head_has_terms ? p_entry_value : 23'd0;
+    assign residual_value = head_coded ? residual_entry_value : 12'd0;
+
+    // Scale P and keep its rounding bit
+    assign scaled    = head_average ? {p_value[23], p_value[23:3]} : p_value[23:2];
+    assign round_bit = head_average ? p_value[2] : p_value[1];
+    assign high      = scaled[21:11];
+
+    // Add the low eleven bits and the rounding bit
+    assign low_sum  = {1'b0, scaled[10:0]} + {1'b0, residual_value[10:0]} + {11'd0, round_bit};
+    assign carry    = low_sum[11];
+    assign sum_sign = scaled[11] ^ residual_value[11] ^ carry;
+
+    // Saturate from the high part
+    // The sum's bits above bit 10 are high + carry - residual sign, and stay
+    // inside twelve bits only at -1 and 0.
+    assign high_minus_two = high == 11'h7FE;
+    assign high_minus_one = high == 11'h7FF;
+    assign high_zero      = high == 11'h000;
+    assign high_one       = high == 11'h001;
+
+    always_comb begin
+      if (carry == residual_value[11]) begin
+        in_range = high_minus_one || high_zero;
+      end else if (carry) begin
+        in_range = high_minus_two || high_minus_one;
+      end else begin
+        in_range = high_zero || high_one;
+      end
+    end
+
+    assign result[12*k +: 12] = in_range ? {sum_sign, low_sum[10:0]}
+                              : high[10] ? 12'h800
+                              : 12'h7FF;
   end
 
   for (genvar h = 0; h < 2; h++) begin : out_row

@@ -21,7 +21,6 @@ module dmc_lane_queue #(
 
   assign full      = count[2];
   assign not_empty = count != 3'd0;
-  assign head      = entries[WIDTH*read_pointer +: WIDTH];
 
   // Store each entry on its own gated clock
   for (genvar k = 0; k < 4; k++) begin : entry
@@ -46,6 +45,35 @@ module dmc_lane_queue #(
     end
 
     assign entries[WIDTH*k +: WIDTH] = entry_data;
+  end
+
+  // Copy the head entry into a register of its own
+  // The head always equals the entry at the read pointer, so its readers see
+  // a flip-flop instead of the read multiplexer. It loads when a pop moves
+  // the pointer or a push fills the entry under it.
+  logic [1:0]       next_read_pointer;
+  logic [WIDTH-1:0] next_head;
+  logic             head_load;
+  logic             head_clock;
+
+  assign next_read_pointer = read_pointer + {1'b0, pop};
+  assign next_head         = (push && write_pointer == next_read_pointer) ? push_data
+                                                                          : entries[WIDTH*next_read_pointer +: WIDTH];
+  assign head_load         = pop || (push && write_pointer == read_pointer);
+
+  dmc_clock_gate head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= next_head;
+    end
   end
 
   // Advance the pointers

@@ -180,11 +180,8 @@ module dmc_mult_array #(
     logic [31:0]        coefficient;
     logic [31:0]        operand;
 
-    logic               product_upper;
-    logic               product_merge;
-    logic signed [33:0] rounding;
+    logic               issue_merge;
     logic signed [33:0] partner;
-    logic signed [33:0] addend;
 
     // Place the slice in the step stream
     assign issue_position = (ALIGNED ? 4'd0 : {2'b00, issue_record.offset}) + SLICE;
@@ -221,17 +218,17 @@ module dmc_mult_array #(
                        : (issue_kind == KIND_COLUMN) ? t_pair
                        : {d_high, d_low};
 
-    // Pick the addend: rounding, or the partner step of the same output
-    assign product_upper = (ALIGNED ? 4'd0 : {2'b00, product_record.offset}) + SLICE > 4'd3;
-    assign product_merge = product_upper ? product_record.b_merge : product_record.a_merge;
-    assign rounding      = (product_record.kind == KIND_ROW) ? 34'sd2048 : 34'sd8192;
+    // Merge with the partner step of the same output, or round
+    assign issue_merge = issue_upper ? group_b_merge : group_a_merge;
 
     if (DISTANCE == 0) begin : same_cycle
       logic signed [31:0] partner_product0;
       logic signed [31:0] partner_product1;
+      logic signed [33:0] rounding;
 
       assign partner_product0 = products0[32*PARTNER +: 32];
       assign partner_product1 = products1[32*PARTNER +: 32];
+      assign rounding         = (product_record.kind == KIND_ROW) ? 34'sd2048 : 34'sd8192;
       assign partner          = 34'(partner_product0) + 34'(partner_product1) + rounding;
     end else if (DISTANCE == 1) begin : previous_cycle
       assign partner = accumulations[34*PARTNER +: 34];
@@ -246,15 +243,15 @@ module dmc_mult_array #(
       assign partner = delayed;
     end
 
-    assign addend = product_merge ? partner : rounding;
-
     dmc_mult_slice slice (
       .clk          (clk),
       .coefficient0 (coefficient[15:0]),
       .operand0     (operand[15:0]),
       .coefficient1 (coefficient[31:16]),
       .operand1     (operand[31:16]),
-      .addend       (addend),
+      .merge        (issue_merge),
+      .row_pass     (issue_kind == KIND_ROW),
+      .partner      (partner),
       .product0     (products0[32*s +: 32]),
       .product1     (products1[32*s +: 32]),
       .accumulation (accumulations[34*s +: 34])

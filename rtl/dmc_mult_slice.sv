@@ -6,7 +6,9 @@ module dmc_mult_slice (
   input  logic signed [15:0] operand0,
   input  logic signed [15:0] coefficient1,
   input  logic signed [15:0] operand1,
-  input  logic signed [33:0] addend,
+  input  logic               merge,
+  input  logic               row_pass,
+  input  logic signed [33:0] partner,
   output logic signed [31:0] product0,
   output logic signed [31:0] product1,
   output logic signed [33:0] accumulation
@@ -40,22 +42,36 @@ module dmc_mult_slice (
   logic signed [15:0] operand0_q;
   logic signed [15:0] coefficient1_q;
   logic signed [15:0] operand1_q;
+  logic               merge_q;
+  logic               row_pass_q;
+  logic               product_merge;
+  logic               product_row_pass;
   logic signed [33:0] product0_wide;
   logic signed [33:0] product1_wide;
+  logic signed [33:0] addend;
 
   // Register operands
+  // The step's addend controls travel in each slice, so that no shared
+  // flip-flop drives the addend multiplexers of every slice.
   always_ff @(posedge clk) begin
     coefficient0_q <= coefficient0;
     operand0_q     <= operand0;
     coefficient1_q <= coefficient1;
     operand1_q     <= operand1;
+    merge_q        <= merge;
+    row_pass_q     <= row_pass;
   end
 
   // Form products
   always_ff @(posedge clk) begin
-    product0 <= booth_product(coefficient0_q, operand0_q);
-    product1 <= booth_product(coefficient1_q, operand1_q);
+    product0         <= booth_product(coefficient0_q, operand0_q);
+    product1         <= booth_product(coefficient1_q, operand1_q);
+    product_merge    <= merge_q;
+    product_row_pass <= row_pass_q;
   end
+
+  // Pick the addend: the partner step of the same output, or rounding
+  assign addend = product_merge ? partner : product_row_pass ? 34'sd2048 : 34'sd8192;
 
   // Sum pair and accumulate
   assign product0_wide = {{2{product0[31]}}, product0};

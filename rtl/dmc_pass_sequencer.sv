@@ -95,9 +95,6 @@ module dmc_pass_sequencer #(
 
   assign remaining_rest      = remaining & (remaining - 8'd1);
   assign remaining_after_two = remaining_rest & (remaining_rest - 8'd1);
-  assign group_a             = lowest(remaining);
-  assign group_b             = lowest(remaining_rest);
-  assign group_b_exists      = remaining_rest != 8'd0;
 
   // Hold column steps until their T row has retired
   assign a_ready    = pass_kind != KIND_COLUMN || t_ready[group_a[2:1]];
@@ -188,12 +185,49 @@ module dmc_pass_sequencer #(
   assign used_base     = term_first[term_slot] ? 2'b00 : used;
   assign column_target = term_target[term_slot];
 
+  // Find the first two groups as the remaining steps are written
+  // The issue multiplexers then take their selects from flip-flops, with no
+  // priority encoder in front of their fanout.
+  logic [7:0] remaining_load;
+  logic [7:0] remaining_load_rest;
+
+  always_comb begin
+    remaining_load = remaining;
+    if (issue) begin
+      remaining_load = remaining_next;
+    end
+    if (start_row) begin
+      remaining_load = row_mask;
+    end
+    if (start_column) begin
+      remaining_load = column_mask;
+    end
+    if (start_mask) begin
+      remaining_load = 8'hFF;
+    end
+  end
+
+  assign remaining_load_rest = remaining_load & (remaining_load - 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining      <= 8'd0;
+      group_a        <= 3'd0;
+      group_b        <= 3'd0;
+      group_b_exists <= 1'b0;
+    end else begin
+      remaining      <= remaining_load;
+      group_a        <= lowest(remaining_load);
+      group_b        <= lowest(remaining_load_rest);
+      group_b_exists <= remaining_load_rest != 8'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active           <= 1'b0;
       pass_kind             <= KIND_ROW;
       pass_slot             <= 1'b0;
-      remaining             <= 8'd0;
       full_mask             <= 8'd0;
       pass_target           <= 1'b0;
       pass_first            <= 1'b0;
@@ -211,9 +245,6 @@ module dmc_pass_sequencer #(
     end else begin
       column_history <= {column_history[0], issue && pass_kind == KIND_COLUMN};
 
-      if (issue) begin
-        remaining <= remaining_next;
-      end
       if (pass_ending) begin
         pass_active <= 1'b0;
       end
@@ -232,7 +263,6 @@ module dmc_pass_sequencer #(
         pass_active  <= 1'b1;
         pass_kind    <= KIND_ROW;
         pass_slot    <= term_slot;
-        remaining    <= row_mask;
         full_mask    <= row_mask;
         pass_p_write <= 1'b0;
         column_next  <= 1'b1;
@@ -242,7 +272,6 @@ module dmc_pass_sequencer #(
         pass_active           <= 1'b1;
         pass_kind             <= KIND_COLUMN;
         pass_slot             <= term_slot;
-        remaining             <= column_mask;
         full_mask             <= column_mask;
         pass_target           <= column_target;
         pass_first            <= !used_base[column_target];
@@ -263,7 +292,6 @@ module dmc_pass_sequencer #(
       if (start_mask) begin
         pass_active           <= 1'b1;
         pass_kind             <= KIND_MASK;
-        remaining             <= 8'hFF;
         full_mask             <= 8'hFF;
         pass_target           <= 1'b1;
         pass_first            <= !used[1];

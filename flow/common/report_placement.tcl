@@ -31,6 +31,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_co
 report_design_area
 set cells 0
 set buffers 0
+set ties 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} {
@@ -40,8 +41,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^sg13g2_buf_} [$master getName]]} {
     incr buffers
   }
+  # Count the tie cells: one signal pin, an output
+  set signal_pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend signal_pins [$mterm getIoType]
+    }
+  }
+  if {$signal_pins eq "OUTPUT"} {
+    incr ties
+  }
 }
 puts "Report: $cells standard cells, $buffers of them buffers"
+puts "Report: $ties tie cells"
 
 # Picture
 # Colour the cells by module and leave out the grid, rows and tracks. Below

@@ -59,7 +59,9 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 export CORRIDOR_WIDTH = 320
 
 # Placement
-# Scan chains are stitched after placement without pins, by location, and
+# After placement without pins, the memory read capture flip-flops are held
+# fixed at their pins through global placement, so that the placer and its
+# buffering see them where they end. Scan chains are stitched by location, and
 # pins.tcl places every port before the stock pin placer runs, which then
 # has nothing left to place. The global-placement hook checks the floorplan
 # and constraints against targets.json and stops the flow on a miss.
@@ -69,6 +71,12 @@ export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
+# The global-placement hook also shares tie cells: one per 32 tied pins at
+# most, within a 100 um box, instead of one per pin. The stage has lost the
+# platform's tie settings by then, so they travel under a name of their own.
+export TIE_SHARE_CELLS = $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
+export TIE_SHARE_FANOUT = 32
+export TIE_SHARE_SPAN = 100
 export FLOORPLAN_TARGETS = $(LANE_FLOW)/targets.json
 export FLOORPLAN_CHECK = $(PROJECT_DIR)/scripts/check_floorplan.py
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl

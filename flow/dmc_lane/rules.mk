@@ -22,7 +22,8 @@ LANE_FLOORPLAN_INPUTS := $(LANE_CONFIG) flow/dmc_lane/post_floorplan.tcl flow/dm
   flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
 LANE_GPL_INPUTS := $(LANE_CONFIG) $(LANE_TARGETS) flow/dmc_lane/post_global_place_skip_io.tcl \
   flow/dmc_lane/pins.tcl flow/dmc_lane/post_global_place.tcl flow/common/scan_stitch.tcl \
-  flow/common/placement_check.tcl flow/common/floorplan_facts.tcl scripts/check_floorplan.py
+  flow/common/capture_place.tcl flow/common/tie_share.tcl flow/common/placement_check.tcl \
+  flow/common/floorplan_facts.tcl scripts/check_floorplan.py
 LANE_PLACE_INPUTS := $(LANE_CONFIG) flow/dmc_lane/post_detail_place.tcl flow/common/report_placement.tcl
 LANE_ABSTRACT_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/common/write_views.tcl
 
