@@ -1,0 +1,61 @@
+# Iringa-DMC functional mode
+
+# Clocks
+create_clock -name core_clk -period 8.333 [get_ports core_clk]
+create_clock -name hclk -period 10.0 [get_ports hclk]
+
+source constraints/iringa_dmc_common.tcl
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival hclk]
+
+# Memory read return, north
+set_input_delay {*}$core -max 4.5 [get_ports {mrd_valid mrd_data[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {mrd_valid mrd_data[*]}]
+set_output_delay {*}$core -max 4.2 [get_ports mrd_ready]
+set_output_delay {*}$core -min 0.0 [get_ports mrd_ready]
+
+# Memory read request and writeback, north
+set_input_delay {*}$core -max 4.5 [get_ports {mrq_ready wb_ready}]
+set_input_delay {*}$core -min 0.0 [get_ports {mrq_ready wb_ready}]
+set_output_delay {*}$core -max 4.2 [get_ports {mrq_valid mrq_addr[*] wb_valid wb_last wb_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {mrq_valid mrq_addr[*] wb_valid wb_last wb_data[*]}]
+
+# Command and residual, west
+set_input_delay {*}$core -max 3.0 [get_ports {cmd_valid cmd_data[*] res_valid res_data[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {cmd_valid cmd_data[*] res_valid res_data[*]}]
+set_output_delay {*}$core -max 3.0 [get_ports {cmd_ready res_ready}]
+set_output_delay {*}$core -min 0.0 [get_ports {cmd_ready res_ready}]
+
+# AHB-Lite and its reset, south
+set_input_delay {*}$fabric -max 4.5 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
+set_output_delay {*}$fabric -max 4.5 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+
+# Scan, half a period
+# scan_en and the chains into the lanes and the top's core domain are timed on core_clk, chain 11 on hclk.
+set core_chain_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
+set core_chain_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
+set_input_delay {*}$core -max 4.167 [get_ports [concat scan_en $core_chain_in]]
+set_input_delay {*}$core -min 0.0 [get_ports [concat scan_en $core_chain_in]]
+set_input_delay {*}$fabric -max 5.0 [get_ports {scan_in[11]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$core -max 4.167 [get_ports $core_chain_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_chain_out]
+set_output_delay {*}$fabric -max 5.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[11]}]
+
+# Test mode
+# The zero delay only gives the pin a clock; the bound below replaces a budget.
+set_input_delay {*}$core 0.0 [get_ports test_mode]
+# test_mode is held low through functional operation and has no budget, so bound its paths to the reset and clock-gate pins to one core period.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports test_mode]
+# A static pin has no hold relation to either clock.
+set_false_path -hold -from [get_ports test_mode]
+
+# Core reset
+# The pin carries no budget of its own, since its set_max_delay bounds every path from it; the zero delay only gives it a clock.
+set_input_delay {*}$core 0.0 [get_ports core_rst_n]

@@ -1,0 +1,90 @@
+# Top-level flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW := $(PROJECT_DIR)/flow/iringa_dmc
+export COMMON_FLOW := $(PROJECT_DIR)/flow/common
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = iringa_dmc
+export DESIGN_NICKNAME = iringa_dmc
+# The lane's own files stay out; the lane enters as the black box of its
+# Liberty view.
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) -c "import glob, json; \
+  files = lambda level: set(p for f in json.load(open('$(PROJECT_DIR)/designs/' + level + '.json'))['files'] \
+    for p in glob.glob('$(PROJECT_DIR)/' + f)); \
+  print(' '.join(sorted(files('iringa_dmc') - files('dmc_lane'))))")
+export SDC_FILE = $(PROJECT_DIR)/constraints/iringa_dmc_func.sdc
+export TIMING_SDC = $(SDC_FILE)
+
+# Memories and hardened lanes
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_VIEWS)/dmc_lane.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/dmc_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/dmc_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(LANE_VIEWS)/dmc_lane_typ.lib
+
+# Corners
+# Synthesis maps against the slow corner, where setup is judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# ADDITIONAL_LIBS makes the reader take the macros as black boxes.
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+# Lane outline 1708.32 x 895.86 um. Core width: two lanes and a channel of
+# 84 sites, 2 x 1708.32 + 40.32 = 3456.96 um, from x = 15.36 (32 sites).
+# Die width 3456.96 + 2 x 15.36 = 3487.68 um, height 3/4 of it, 2615.76 um.
+# Core height 684 rows of 3.78 um = 2585.52 um from y = 15.12, which leaves
+# the spine 2585.52 - 2 x 895.86 = 793.80 um (210 rows).
+# The top's own region is the core less the lanes, 8,938,039 - 4 x 1,530,416
+# = 2,816,377 um2. Six SRAMs take 903,901 um2, so 52% leaves 560,615 um2 of
+# cells; the placement report gives the figure as placed.
+export DIE_AREA = 0 0 3487.68 2615.76
+export CORE_AREA = 15.36 15.12 3472.32 2600.64
+export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/trim_grid.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The core_clk tree is to start in the spine at the south channel's mouth and
+# drive the top's registers, the twelve SRAM clock pins and the four lane
+# core_clk ports. Each lane port must then be clocked early by the lane's own
+# insertion delay, as its Liberty view states it, so that lane and top
+# registers line up; the tree builder ignores set_clock_latency on pins, so
+# that skew comes from insert_buffer -load_pins on the lane leaves after the
+# tree, ahead of timing repair.
+
+# Repair
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,78 @@
+# Top-level targets
+
+TOP_BUILD := build/top
+TOP_WORK := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/iringa_dmc/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_CONFIG := flow/iringa_dmc/config.mk
+TOP_LANE_VIEWS ?= $(CURDIR)/build/lane/views
+TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+  LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8
+
+# Stage inputs
+TOP_RTL = $(shell python3 -c "import glob, json; \
+  files = lambda level: set(p for f in json.load(open('designs/' + level + '.json'))['files'] for p in glob.glob(f)); \
+  print(' '.join(sorted(files('iringa_dmc') - files('dmc_lane'))))")
+TOP_SDC := constraints/iringa_dmc_func.sdc constraints/iringa_dmc_shift.sdc constraints/iringa_dmc_common.tcl
+TOP_VIEWS = $(wildcard $(TOP_LANE_VIEWS)/dmc_lane*)
+TOP_SYNTH_INPUTS = $(TOP_CONFIG) designs/iringa_dmc.json $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) flow/common/synth.tcl
+TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/post_floorplan.tcl flow/iringa_dmc/macros.tcl \
+  flow/iringa_dmc/pins.tcl flow/iringa_dmc/rows.tcl flow/iringa_dmc/pdn.tcl flow/iringa_dmc/trim_grid.tcl flow/common/scan_replace.tcl \
+  flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
+TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iringa_dmc/post_global_place.tcl \
+  flow/iringa_dmc/post_detail_place.tcl
+
+# Content stamps
+# A stamp's date moves only when the hash of its stage's inputs changes, so a
+# stage is redone for a changed file and not for a fresh checkout.
+.PHONY: top-stamp-force
+$(TOP_STAMPS)/%.sha: top-stamp-force
+	@mkdir -p $(TOP_STAMPS)
+	@sha256sum $(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: $* inputs changed"; fi
+
+# Lane views
+# The top reads the lane's abstract; the lane flow writes it.
+.PHONY: top-views
+top-views:
+	@test -f $(TOP_LANE_VIEWS)/dmc_lane.lef || $(MAKE) lane-abstract
+
+# Stages
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha | top-views
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.done
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.done
+	$(TOP_ORFS) do-place elapsed
+	touch $@
+
+# Placement report and picture
+TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/iringa_dmc/base
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/iringa_dmc/base
+$(TOP_STAMPS)/report.done: $(TOP_STAMPS)/place.done flow/iringa_dmc/report_placement.tcl flow/iringa_dmc/picture.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iringa_dmc/report_placement.tcl REPORT_STEM=3_place \
+	  RUN_LOG_NAME_STEM=3_report > /dev/null
+	grep -A9 "^Timing:\|^Regions:" $(TOP_LOGS)/3_report.log | grep -v "^--"
+	REPORT_STEM=$(TOP_RESULTS)/3_place REPORT_IMAGE=$(TOP_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/iringa_dmc/picture.tcl -exit | grep "^Picture"
+	touch $@
+
+# Floorplan and scan facts, judged against the targets
+$(TOP_STAMPS)/check.done: $(TOP_STAMPS)/place.done flow/iringa_dmc/targets.json scripts/check_floorplan.py
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/floorplan_facts.tcl RUN_LOG_NAME_STEM=3_facts \
+	  FACTS_ODB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb FACTS_SDC=$(CURDIR)/constraints/iringa_dmc_func.sdc \
+	  FACTS_JSON=$(CURDIR)/$(TOP_REPORTS)/3_place_facts.json
+	$(PYTHON) scripts/check_floorplan.py --targets flow/iringa_dmc/targets.json \
+	  --facts $(TOP_REPORTS)/3_place_facts.json --stage placed
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-check
+top-synth: $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/report.done
+top-check: $(TOP_STAMPS)/check.done
