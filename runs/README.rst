@@ -43,3 +43,36 @@ routed result.
      - not run
      - 588,350
      - ``l1_lane_placed.rst``
+   * - F1
+     - 4054712
+     - top
+     - bench, coverage, mutants (RTL)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``f1_function.rst``
+   * - L2
+     - 484cb5d
+     - lane
+     - detailed placement
+     - +0.259
+     - 0.000
+     - -0.27 (fast, before the tree)
+     - not run
+     - not run
+     - 558,167
+     - ``l2_lane_placed.rst``
+   * - T1
+     - bd5fa25
+     - top
+     - detailed placement
+     - -18.84 (lane views), +0.189 (ports-only lane view)
+     - -22,543 / 0
+     - not run
+     - not run
+     - not run
+     - 770,117
+     - ``t1_top_placed.rst``
