@@ -273,7 +273,9 @@ module dmc_accumulator #(
 
   // Check that residual beats come only after a request
   always @(posedge clk) begin
-    assert (!rsd_valid || residual_state == RESIDUAL_WAITING);
+    if (rst_n) begin
+      assert (!rsd_valid || residual_state == RESIDUAL_WAITING);
+    end
   end
 
   // Capture residual beats

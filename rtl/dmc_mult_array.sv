@@ -275,7 +275,7 @@ module dmc_mult_array #(
   end
 
   always @(posedge clk) begin
-    if (issue_valid && issue_kind == KIND_COLUMN) begin
+    if (rst_n && issue_valid && issue_kind == KIND_COLUMN) begin
       assert (!rows_in_flight[group_a_row]);
       assert (!group_b_valid || !rows_in_flight[group_b_row]);
     end

@@ -72,7 +72,9 @@ module dmc_operand_build (
 
   // Check that table writes come only between jobs
   always @(posedge clk) begin
-    assert (!(tbl_valid && fetch_valid));
+    if (rst_n) begin
+      assert (!(tbl_valid && fetch_valid));
+    end
   end
 
   // Drive the table pins from registers
