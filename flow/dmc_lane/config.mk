@@ -90,11 +90,14 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree and repair
 # The kit's fanout limit of 8 binds the tree's leaves too. Port budgets count
 # from the built tree, so the stock repair after the tree is replaced by
-# flow/common/post_cts.tcl, which reads the SDC again first.
+# flow/common/post_cts.tcl, which reads the SDC again first. The lane's hooks
+# keep the memories off a macro tree of their own and the root clock gate
+# first after core_clk. Hold is repaired at both corners.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing layers

@@ -25,7 +25,10 @@ LANE_GPL_INPUTS := $(LANE_CONFIG) $(LANE_TARGETS) flow/dmc_lane/post_global_plac
   flow/common/capture_place.tcl flow/common/tie_share.tcl flow/common/placement_check.tcl \
   flow/common/floorplan_facts.tcl scripts/check_floorplan.py
 LANE_PLACE_INPUTS := $(LANE_CONFIG) flow/dmc_lane/post_detail_place.tcl flow/common/report_placement.tcl
-LANE_ABSTRACT_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/common/write_views.tcl
+LANE_CTS_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/dmc_lane/pre_cts.tcl flow/dmc_lane/post_cts.tcl \
+  flow/common/post_cts.tcl flow/common/report_clock_tree.tcl
+LANE_ABSTRACT_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/common/write_views.tcl \
+  flow/common/write_views_cts.tcl
 
 # Content stamps
 # A stamp's date moves only when the hash of its stage's inputs changes, so a
@@ -64,12 +67,22 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.sha $(LANE_STAMPS)/gpl.done
 	$(LANE_ORFS) elapsed
 	touch $@
 
-# Views of the placed lane, one corner a session
-$(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/place.done
+# Clock tree, timing repair and the clock tree report
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sha $(LANE_STAMPS)/place.done
+	@echo "lane: clock tree"
+	$(LANE_ORFS) do-cts
+	@mkdir -p $(LANE_REPORTS)
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_clock_tree.tcl RUN_LOG_NAME_STEM=4_report \
+	  REPORT_STEM=4_cts REPORT_CLOCK=core_clk REPORT_ROOT_GATE=root_gate/gate_cell REPORT_MACRO_CLOCK_PIN=A_CLK
+	$(LANE_ORFS) elapsed
+	touch $@
+
+# Views of the lane after the clock tree, one corner a session
+$(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/cts.done
 	@echo "lane: views"
 	for corner in slow typ fast; do \
-	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_OPEN_LAYER=TopMetal1 VIEWS_STEM=3_place VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS) \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_OPEN_LAYER=TopMetal1 VIEWS_STEM=4_cts VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS) \
 	    || exit 1; \
 	done
 	touch $@
@@ -103,9 +116,10 @@ lane-check: $(LANE_STAMPS)/place.done
 	grep -q "^FAIL macro placement: .* overlaps" $(LANE_REPORTS)/moved_macro.txt
 	@echo "lane: check passed, and failed on both bad inputs"
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-abstract
 lane-synth: $(LANE_STAMPS)/synth.done
 lane-floorplan: $(LANE_STAMPS)/floorplan.done
 lane-gpl: $(LANE_STAMPS)/gpl.done
 lane-place: $(LANE_STAMPS)/place.done
+lane-cts: $(LANE_STAMPS)/cts.done
 lane-abstract: $(LANE_STAMPS)/abstract.done
