@@ -300,9 +300,12 @@ The top's tree reaches each lane port early by the lane's own insertion
 delay, so that lane and top registers are clocked together. The root gate
 therefore sees its clock about one lane insertion delay ``L`` before the
 dispatcher's flip-flop, and the enable path has ``8.333 - L - 0.25`` ns less
-the gate's setup time and the derates. With ``L`` near 1 ns this leaves about
-6.5 ns for a flip-flop's clock-to-output and the wire from the port group,
-which is ample.
+the gate's setup time and the derates. The lane's tree after clock tree
+synthesis (run L3) has ``L`` = 2.66 ns at the slow corner (2.52 to 2.97 ns over
+its registers), which leaves about 5.4 ns for the flip-flop's clock-to-output
+and the wire to the gate. The gate sits near the lane's centre, so that wire
+runs about 1,000 um inside the lane, and the lane's view gives ``clk_en`` a
+setup of 1.1 to 1.3 ns at its port.
 
 The top's own registers are gated by ``sg13g2_slgcp_1`` cells that synthesis
 infers from the RTL enables. Their test enable is ``scan_en``, so every gate is

@@ -76,3 +76,14 @@ routed result.
      - not run
      - 770,117
      - ``t1_top_placed.rst``
+   * - L3
+     - 60e064d
+     - lane
+     - clock tree
+     - +0.069 (functional), +0.013 (flow)
+     - 0.000
+     - +0.062 slow, +0.031 fast
+     - not run
+     - not run
+     - about 560,000
+     - ``l3_lane_cts.rst``
