@@ -51,10 +51,20 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[11]}]
 # Test mode
 # The zero delay only gives the pin a clock; the bound below replaces a budget.
 set_input_delay {*}$core 0.0 [get_ports test_mode]
-# test_mode is held low through functional operation and has no budget, so bound its paths to the reset and clock-gate pins to one core period.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports test_mode]
-# A static pin has no hold relation to either clock.
-set_false_path -hold -from [get_ports test_mode]
+
+# Scan controls at rest
+# Sign-off holds scan_en and test_mode at 0, as the functional mode defines
+# them. The flow reads this file too and leaves them free there, so that
+# placement and repair also see the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode is static and has no budget, so bound its paths to the reset and clock-gate pins to one core period.
+  set_max_delay 8.333 -ignore_clock_latency -from [get_ports test_mode]
+  # A static pin has no hold relation to either clock.
+  set_false_path -hold -from [get_ports test_mode]
+}
 
 # Core reset
 # The pin carries no budget of its own, since its set_max_delay bounds every path from it; the zero delay only gives it a clock.

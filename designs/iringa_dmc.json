@@ -47,7 +47,8 @@
       "+test=sweep",
       "+test=table",
       "+test=backpressure",
-      "+test=review"
+      "+test=review",
+      "+test=resets +verilator+rand+reset+2 +test_mode=1"
     ]
   },
   "spec": "doc/interface.rst",

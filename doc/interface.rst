@@ -626,6 +626,11 @@ can take a beat in the second ``core_clk`` cycle after the reset synchronizer
 releases, and ``core_rst_n`` must stay high for 8 ``core_clk`` cycles before the
 first command for ``TBL_VALID`` to be writable.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0, the engine works as in functional
+mode, except that ``core_rst_n`` bypasses the core reset synchronizer: the
+core domain leaves reset as the pin rises, and the command port can take a
+beat in the second ``core_clk`` cycle after ``core_rst_n`` rises.
+
 The far sides of the core domain's ports (front end and DRAM controller
 ports) are reset together with it, because no return or writeback beat
 carries a tag. A core reset discards all work in flight, and the host restarts

@@ -33,6 +33,13 @@ def grown(box, margin):
     return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
 
 
+def gap(a, b):
+    """Box between two boxes that stand side by side or one above the other."""
+    if a[2] <= b[0] or b[2] <= a[0]:
+        return [min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3])]
+    return [max(a[0], b[0]), min(a[3], b[3]), min(a[2], b[2]), max(a[1], b[1])]
+
+
 def side_of(box, die):
     distances = {
         "south": box[1] - die[1],
@@ -48,14 +55,24 @@ def on_grid(value, grid):
     return abs(steps - round(steps)) < 1e-6
 
 
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
 def check_utilization(facts, targets, report):
-    core = facts["core"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = (facts["cell_area"] + facts["macro_area"]) / core_area
-    low, high = targets["utilization"]["min"], targets["utilization"]["max"]
+    # Macros of an excluded master, such as a hardened block, leave the core
+    # together with their outlines.
+    rules = targets["utilization"]
+    excluded = [m for m in facts["macros"] if m["master"] in rules.get("exclude_masters", [])]
+    outlines = sum(area(m["box"]) for m in excluded)
+    core_area = area(facts["core"]) - outlines
+    macro_area = facts["macro_area"] - outlines
+    used = (facts["cell_area"] + macro_area) / core_area
+    low, high = rules["min"], rules["max"]
     problems = [] if low <= used <= high else [f"{used:.1%} outside {low:.0%} to {high:.0%}"]
-    report.item("utilization", problems, f"{used:.1%} of the core (cells {facts['cell_area']:.0f} um2, "
-                f"macros {facts['macro_area']:.0f} um2)")
+    region = f"the core less {len(excluded)} outlines of {', '.join(rules['exclude_masters'])}" if excluded else "the core"
+    report.item("utilization", problems, f"{used:.1%} of {region}, {core_area:.0f} um2 (cells "
+                f"{facts['cell_area']:.0f} um2, macros {macro_area:.0f} um2)")
 
 
 def check_macros(facts, targets, stage, report):
@@ -63,14 +80,15 @@ def check_macros(facts, targets, stage, report):
     macros = facts["macros"]
     problems = []
     for rule in targets["macros"]:
-        mine = sorted((m for m in macros if m["master"] == rule["master"]), key=lambda m: -m["box"][1])
+        # North to south, and west to east within a row
+        mine = sorted((m for m in macros if m["master"] == rule["master"]), key=lambda m: (-m["box"][1], m["box"][0]))
         if len(mine) != rule["count"]:
             problems.append(f"{len(mine)} instances of {rule['master']}, expected {rule['count']}")
             continue
-        found = [m["orient"] for m in mine]
-        if found != rule["orient_north_to_south"]:
-            problems.append(f"{rule['master']} orientations {found} from north to south, "
-                            f"expected {rule['orient_north_to_south']}")
+        problems += [f"{macro['name']} of {rule['master']} is {macro['orient']}, expected {orient} "
+                     f"(place {index + 1} from the north-west)"
+                     for index, (macro, orient) in enumerate(zip(mine, rule["orient_north_to_south"]))
+                     if macro["orient"] != orient]
     known = {rule["master"] for rule in targets["macros"]}
     problems += [f"{m['name']} of {m['master']} has no rule" for m in macros if m["master"] not in known]
     report.item("macro orientations", problems, f"{len(macros)} macros")
@@ -88,9 +106,10 @@ def check_macros(facts, targets, stage, report):
                      for other in macros[index + 1:] if overlaps(box, other["box"])]
     report.item("macro placement", problems, "inside the core, on grid, fixed, apart")
 
-    halo = targets["halo_um"]
+    halos = {rule["master"]: rule.get("halo_um", targets["halo_um"]) for rule in targets["macros"]}
     problems = []
     for macro in macros:
+        halo = halos.get(macro["master"], targets["halo_um"])
         keep_out = grown(macro["box"], halo)
         cells = [cell for cell in facts["cells"] if stage == "placed" and overlaps(cell, keep_out)]
         rows = [row for row in facts["rows"] if overlaps(row, keep_out)]
@@ -98,7 +117,30 @@ def check_macros(facts, targets, stage, report):
             problems.append(f"{len(cells)} cells within {halo} um of {macro['name']}, first at {cells[0]}")
         if rows:
             problems.append(f"{len(rows)} rows within {halo} um of {macro['name']}, first at {rows[0]}")
-    report.item("macro halos", problems, f"no cell or row within {halo} um of a macro")
+    sizes = ", ".join(f"{halo} um of {master}" for master, halo in halos.items())
+    report.item("macro halos", problems, f"no cell or row within {sizes}")
+
+    # Channels between two macros that hold no registers
+    if "keepouts" not in targets:
+        return
+    problems = []
+    keepouts = targets["keepouts"]
+    problems += [f"keepout {keepout} asks for no {keepout['no']}; only registers are known"
+                 for keepout in keepouts if keepout["no"] != "registers"]
+    if "registers" not in facts:
+        problems.append("the facts give no register places")
+        keepouts = []
+    named = {macro["name"]: macro["box"] for macro in macros}
+    for keepout in keepouts:
+        first, second = keepout["between"]
+        if first not in named or second not in named:
+            problems.append(f"no macro {first if first not in named else second} to bound a channel")
+            continue
+        channel = gap(named[first], named[second])
+        inside = [register["name"] for register in facts["registers"] if overlaps(register["box"], channel)]
+        if inside:
+            problems.append(f"{len(inside)} registers in the channel between {first} and {second}, such as {inside[0]}")
+    report.item("channels", problems, "no register between " + ", ".join(" and ".join(k["between"]) for k in keepouts))
 
 
 def check_pins(facts, targets, report):
@@ -122,8 +164,9 @@ def check_pins(facts, targets, report):
             side = side_of(shape["box"], die)
             if side != rule["side"]:
                 problems.append(f"{port['name']} is on the {side} side, expected {rule['side']}")
-            if shape["layer"] not in rules["layers"]:
-                problems.append(f"{port['name']} is on {shape['layer']}, expected one of {rules['layers']}")
+            layers = rule.get("layers", rules["layers"])
+            if shape["layer"] not in layers:
+                problems.append(f"{port['name']} is on {shape['layer']}, expected one of {layers}")
     report.item("pin sides", problems, f"{len(signals)} signal ports in {len(rules['groups'])} groups")
 
     axis, sign = {"west": (0, -1), "east": (0, 1), "south": (1, -1), "north": (1, 1)}[rules["order"]]
@@ -142,9 +185,16 @@ def check_scan(facts, targets, report):
     rules = targets["scan"]
     flops = {flop["name"]: flop for flop in facts["scan_flops"]}
     sources = facts["output_sources"]
+    chains = rules["chains"] if isinstance(rules["chains"], list) else list(range(rules["chains"]))
+    domains = rules.get("domains", {})
+    clocks = facts.get("scan_clocks")
+    owner = {chain: clock for clock, members in domains.items() for chain in members}
     seen = {}
     problems = []
-    for chain in range(rules["chains"]):
+    if domains and clocks is None:
+        problems.append("the facts give no clock of the scan flops")
+    problems += [f"chain {chain} has no clock domain" for chain in chains if domains and chain not in owner]
+    for chain in chains:
         scan_in = rules["input"].format(chain)
         scan_out = rules["output"].format(chain)
         source = sources.get(scan_out, "none")
@@ -161,6 +211,9 @@ def check_scan(facts, targets, report):
                 break
             seen[name] = chain
             length += 1
+            clock = (clocks or {}).get(name, "none")
+            if clocks is not None and chain in owner and clock != owner[chain]:
+                problems.append(f"chain {chain} of {owner[chain]} holds {name} of {clock}")
             source = flops[name]["source"]
         if source != f"port:{scan_in}":
             problems.append(f"chain {chain} from {scan_out} ends at {source}, not at {scan_in}")
@@ -174,7 +227,8 @@ def check_scan(facts, targets, report):
                  for name, source in sorted(facts["clock_gates"].items()) if source != enable]
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
-    report.item("scan chains", problems, f"{rules['chains']} chains hold all {len(flops)} scan flops; "
+    domain_text = "".join(f", {clock} on {', '.join(map(str, members))}" for clock, members in domains.items())
+    report.item("scan chains", problems, f"{len(chains)} chains hold all {len(flops)} scan flops{domain_text}; "
                 f"they and {len(facts['clock_gates'])} clock gates take SCE from {rules['enable']}")
 
 

@@ -10,6 +10,7 @@ module iringa_dmc_tb;
   localparam int QUEUE_MAX = 4096;
   localparam int FAIL_LIMIT = 10;
   localparam int SETTLE_CYCLES = 8;
+  localparam int BYPASS_CYCLES = 2;
   localparam int STALL_WATCHDOG = 40000;
 
   // Record types
@@ -136,7 +137,7 @@ module iringa_dmc_tb;
   wire         ahb_hresp;
   wire  [31:0] ahb_hrdata;
 
-  // Scan, held off
+  // Scan: shift held off, test mode from a plusarg
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
   logic [11:0] scan_in = '0;
@@ -150,6 +151,7 @@ module iringa_dmc_tb;
   real         period_ns;
   real         timeout_us;
   int          fail_count;
+  int          test_mode_arg;
 
   // Checks made, for the closing summary
   int n_beats, n_reads, n_ops, n_engine_busy, n_engine_idle, n_res_free, n_res_held, n_reset_checks;
@@ -1274,6 +1276,11 @@ module iringa_dmc_tb;
     $display("FIGURE cmd_ready_after_reset_cycles %0d", cmd_ready_delay);
     if (cmd_ready_delay > SETTLE_CYCLES)
       fail($sformatf("first command taken %0d cycles after the core reset was released", cmd_ready_delay));
+
+    // Check the synchronizer bypass
+    if (test_mode && cmd_ready_delay > BYPASS_CYCLES)
+      fail($sformatf("first command taken %0d cycles after the core reset was released in test mode, expected %0d",
+                     cmd_ready_delay, BYPASS_CYCLES));
   endtask
 
   // Sustained worst-case stream and its throughput
@@ -1388,6 +1395,8 @@ module iringa_dmc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    if (!$value$plusargs("test_mode=%d", test_mode_arg)) test_mode_arg = 0;
+    test_mode = test_mode_arg != 0;
 
     // Bench state, set here since a run may start from any values
     fail_count = 0;
@@ -1450,7 +1459,8 @@ module iringa_dmc_tb;
     s_hresp = 1'b0;
     s_hready = 1'b1;
 
-    $display("bench: test %s, seed %0d, core_clk %0.3f ns, hclk 10.000 ns", test_name, seed, period_ns);
+    $display("bench: test %s, seed %0d, core_clk %0.3f ns, hclk 10.000 ns, test_mode %b", test_name, seed, period_ns,
+             test_mode);
     load_cases();
     load_segment(0);
     if (!$value$plusargs("timeout_us=%f", timeout_us))

@@ -284,10 +284,16 @@ class Segment:
                     self.records.append(record(REC_WB_ALT, others[beat]))
             self.wb_emitted += 1
 
-    def feed_residuals(self, delay=0, lag=None, **gates):
+    def coded_job(self, ordinal):
+        """Segment index of the coded job that takes this residual index"""
+        return next(index for index, job in enumerate(self.engine.jobs)
+                    if job.coded and self.engine.ordinals[index] == ordinal)
+
+    def feed_residuals(self, delay=0, lag=None, trail=False, **gates):
         """Residual blocks of every coded job so far, the first after delay cycles once gates are met
 
         lag=(beats, cycles) holds a block back until its command plus that many beats have been taken.
+        trail holds a block back until the coded block before it has been written back.
         """
         while self.residuals_fed < self.engine.coded_count:
             block = [[self.residual_value() for _ in range(4)] for _ in range(4)]
@@ -296,6 +302,8 @@ class Segment:
                 job = self.engine.ordinals.index(self.residuals_fed)
                 gates["cmd"] = min(self.job_cmd_end[job] + lag[0], self.n_cmd)
                 delay = lag[1]
+            if trail and self.residuals_fed > 0:
+                gates["wb"] = self.coded_job(self.residuals_fed - 1) + 1
             for beat in beats:
                 self.residual(beat, delay, **gates)
                 delay = 0
@@ -1109,6 +1117,24 @@ def case_review():
     for _ in range(4):
         seg.macroblock(worst_macroblock(rng, geometry, field=True, tries=4))
         seg.feed_residuals()
+    seg.wait_idle()
+
+    # Residual trailing its jobs over a lap of the slots, then a lap at full rate
+    # Each slot is read before the later slots fill, so a present bit set by a
+    # write to another slot stays set and holds res_ready low on the next lap.
+    seg = case.segment()
+    seg.profile(latency=(8, 16))
+    seg.poll(STATUS, 0, 1)
+    seg.write(TBL_VALID, 0xF, model=False)
+    seg.registers(40, bases)
+    seg.picture(FRAME_PICTURE)
+    for lap, trail in ((1, True), (2, False)):
+        while seg.engine.coded_count < 256 * lap + 4:
+            if rng.random() < 0.8:
+                seg.macroblock(intra_macroblock(rng, geometry))
+            else:
+                seg.macroblock(zero_macroblock(rng, geometry))
+            seg.feed_residuals(trail=trail)
     seg.wait_idle()
     return case
 

@@ -10,9 +10,17 @@ read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 set slow [sta::find_scene slow]
 
+# Slack in nanoseconds
+# The timer gives seconds, and its display unit follows the first Liberty
+# read, so both are set here.
+set_cmd_units -time ns
+proc nanoseconds {seconds} {
+  return [expr {$seconds * 1e9}]
+}
+
 # Timing as the flow sees it, scan controls free
-set slack [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+set slack [nanoseconds [sta::worst_slack_scene $slow max]]
+set tns [nanoseconds [sta::total_negative_slack_scene_cmd $slow max]]
 puts [format "Report: flow view, slow corner worst setup slack %.3f ns, total negative slack %.3f ns" $slack $tns]
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
 
@@ -20,8 +28,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 # With SIGNOFF_MODE set the SDC holds scan_en and test_mode at 0.
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TIMING_SDC)
-set slack [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+set slack [nanoseconds [sta::worst_slack_scene $slow max]]
+set tns [nanoseconds [sta::total_negative_slack_scene_cmd $slow max]]
 puts [format "Report: functional view, slow corner worst setup slack %.3f ns, total negative slack %.3f ns" $slack $tns]
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3

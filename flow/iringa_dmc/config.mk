@@ -64,6 +64,10 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/trim_grid.tcl
 
 # Placement
+# After global placement the top's own flops are stitched by location into
+# chains 8 to 10 for core_clk and 11 for hclk; chains 0 to 7 pass through the
+# lanes and are wired in the netlist.
+export SCAN_CHAINS = core_clk:8,9,10 hclk:11
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

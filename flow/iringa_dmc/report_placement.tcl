@@ -8,9 +8,28 @@ load_design $::env(REPORT_STEM).odb $::env(REPORT_STEM).sdc
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 set slow [sta::find_scene slow]
-set slack [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+
+# Slack in nanoseconds
+# The timer gives seconds, and its display unit follows the first Liberty
+# read, so both are set here.
+set_cmd_units -time ns
+proc nanoseconds {seconds} {
+  return [expr {$seconds * 1e9}]
+}
+set slack [nanoseconds [sta::worst_slack_scene $slow max]]
+set tns [nanoseconds [sta::total_negative_slack_scene_cmd $slow max]]
 puts [format "Timing: slow corner worst setup slack %.3f ns, total negative slack %.3f ns" $slack $tns]
+
+# Timing as sign-off reads the functional mode
+# The flow's view leaves scan_en free at the functional period; sign-off holds it at 0.
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(TIMING_SDC)
+set func_slack [nanoseconds [sta::worst_slack_scene $slow max]]
+set func_tns [nanoseconds [sta::total_negative_slack_scene_cmd $slow max]]
+puts [format "Timing: functional mode, slow corner worst setup slack %.3f ns, total negative slack %.3f ns" $func_slack $func_tns]
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
+unset ::env(SIGNOFF_MODE)
+read_sdc $::env(TIMING_SDC)
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes slow -path_group core_clk -group_path_count 3 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 3

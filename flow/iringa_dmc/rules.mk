@@ -21,7 +21,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/post_floorplan
   flow/iringa_dmc/pins.tcl flow/iringa_dmc/rows.tcl flow/iringa_dmc/pdn.tcl flow/iringa_dmc/trim_grid.tcl flow/common/scan_replace.tcl \
   flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iringa_dmc/post_global_place.tcl \
-  flow/iringa_dmc/post_detail_place.tcl
+  flow/iringa_dmc/post_detail_place.tcl flow/common/scan_stitch.tcl
 
 # Content stamps
 # A stamp's date moves only when the hash of its stage's inputs changes, so a
@@ -63,12 +63,20 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/place.done flow/iringa_dmc/report_place
 	touch $@
 
 # Floorplan and scan facts, judged against the targets
-$(TOP_STAMPS)/check.done: $(TOP_STAMPS)/place.done flow/iringa_dmc/targets.json scripts/check_floorplan.py
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/floorplan_facts.tcl RUN_LOG_NAME_STEM=3_facts \
+# The check must also fail on each bad input under tests/floorplan.
+TOP_FACTS := $(TOP_REPORTS)/3_place_facts.json
+$(TOP_STAMPS)/check.done: $(TOP_STAMPS)/place.done flow/iringa_dmc/targets.json flow/iringa_dmc/facts.tcl \
+  flow/common/floorplan_facts.tcl scripts/check_floorplan.py tests/floorplan/wrong_lane_orientation.json
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iringa_dmc/facts.tcl RUN_LOG_NAME_STEM=3_facts \
 	  FACTS_ODB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb FACTS_SDC=$(CURDIR)/constraints/iringa_dmc_func.sdc \
-	  FACTS_JSON=$(CURDIR)/$(TOP_REPORTS)/3_place_facts.json
-	$(PYTHON) scripts/check_floorplan.py --targets flow/iringa_dmc/targets.json \
-	  --facts $(TOP_REPORTS)/3_place_facts.json --stage placed
+	  FACTS_JSON=$(CURDIR)/$(TOP_FACTS)
+	$(PYTHON) scripts/check_floorplan.py --targets flow/iringa_dmc/targets.json --facts $(TOP_FACTS) --stage placed
+	@echo "top: the check must fail on tests/floorplan/wrong_lane_orientation.json"
+	status=0; $(PYTHON) scripts/check_floorplan.py --targets tests/floorplan/wrong_lane_orientation.json \
+	  --facts $(TOP_FACTS) --stage placed > $(TOP_REPORTS)/wrong_lane_orientation.txt || status=$$?; \
+	  cat $(TOP_REPORTS)/wrong_lane_orientation.txt; test $$status -eq 1
+	grep -q "^FAIL macro orientations: u_lane1 of dmc_lane is MY, expected R0" $(TOP_REPORTS)/wrong_lane_orientation.txt
+	@echo "top: check passed, and failed on the bad input"
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-check
