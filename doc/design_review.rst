@@ -46,7 +46,7 @@ their record in ``runs/``.
      - Table-write address and data registers have no reset. ``TBL_VALID``
        per lane is cleared by core reset and set by software. Jobs wait while
        it is clear.
-     - ``resets``: each reset at each cycle of a table write's handshake,
+     - ``sweep``: each reset at each cycle of a table write's handshake,
        table and registers compared with the model
    * - R4
      - The lane clock enable fell when the last job finished computing, while
@@ -90,7 +90,7 @@ their record in ``runs/``.
      - 320 um corridors without TopMetal1 straps (70 wires each). The return
        uses the north channel, request and writeback the corridors.
      - Top global route with the lane abstracts, overflow per layer in the
-       channel and corridors
+       channel and corridors; not run yet
    * - R9
      - The area rows left out halos and the bank channel, so the lane reached
        55 to 61% and the spine 56 to 68%. The 70 um bands could not hold the
@@ -99,8 +99,8 @@ their record in ``runs/``.
      - Utilization counted as cells and macros over the core, sizes derived
        again with 20 um halos. Lane 1,525 x 795, spine with 120 um bands, die
        about 3,120 x 2,340.
-     - Floorplan check on the placed lane and top, utilization per region
-       and band
+     - Floorplan check on the placed lane (61.0%, run L2) and top (59.2%
+       of its own region, run T2), density per region in T1
    * - R10
      - The north channel also held 131 port registers and repeaters.
      - medium
@@ -127,7 +127,8 @@ their record in ``runs/``.
        register, the gate sits one lane insertion delay from the mean.
      - medium
      - None yet. Watched at the first lane sign-off run.
-     - ``signoff run`` of ``dmc_lane``, clocks check
+     - ``signoff run`` of ``dmc_lane``, clocks check; not run yet. The lane's
+       tree (run L3) puts the gate near the lane's centre
    * - R14
      - The plan did not say which macroblock types the command port carries
        or how field prediction becomes jobs.
@@ -170,5 +171,5 @@ their record in ``runs/``.
      - Each reset enters the other domain through a synchronizer of both
        edges and acts as a synchronous clear there. The minimum reset length
        covers the synchronizer.
-     - ``resets``: each reset alone in each cycle of a crossing handshake;
-       ``crossings`` check of ``signoff``
+     - ``sweep``: each reset alone in each cycle of a crossing handshake
+       (passes); the ``crossings`` check of ``signoff`` is not run yet

@@ -87,3 +87,14 @@ routed result.
      - not run
      - about 560,000
      - ``l3_lane_cts.rst``
+   * - T2
+     - ce6833a
+     - top
+     - detailed placement, chains stitched
+     - +0.116 (functional), -1.048 (flow view)
+     - 0.000 / -141.862
+     - not run
+     - not run
+     - not run
+     - about 770,000
+     - ``t2_top_placed.rst``
