@@ -37,3 +37,5 @@ die's north and south edges after the grid is trimmed off the lanes, and the
 supply pins on TopMetal1 where the targets want TopMetal2. It fails as it
 should on a targets file that expects ``u_lane1`` in R0. Hold, the top's clock
 tree and routing were not run.
+
+.. image:: images/top_t2_placed.png
