@@ -98,3 +98,14 @@ routed result.
      - not run
      - about 770,000
      - ``t2_top_placed.rst``
+   * - F2
+     - ce6833a
+     - top
+     - bench, mutants (landing test)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``f1_function.rst``

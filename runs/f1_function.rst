@@ -35,3 +35,29 @@ rounding shifts never read), a term-push condition in the job scheduler, the
 core reset of the synchronizer that brings ``hresetn`` into the core domain,
 the test-mode bypass of the core reset synchronizer, and three sequencing
 conditions. They are answered by better tests, never by design changes.
+
+F2: mutants after the bench improvements
+-----------------------------------------
+
+The bench then trailed each residual behind the writeback of the coded block
+before it for one lap of the 256 slots, which exposes a present bit set in
+the wrong slot through ``res_ready``, and ran the resets once more with
+``test_mode`` high, where the core reset bypasses its synchronizer (the
+specification now defines that mode). In the landing test at commit
+ce6833a the draw caught 27 of 30 over all modules and 18 of 20 in control
+logic (90% each). The remaining survivors were analysed one by one and none
+is visible at the ports:
+
+* ``chosen_valid`` in the scheduler's term push is always high while terms
+  arrive, because the term generator sends exactly the header's count.
+* The core reset of the first stage of the ``hresetn`` synchronizer only
+  differs in the cycle after release, where the request it is ANDed with is
+  still cleared by the same reset.
+* ``mask_can`` in the pass sequencer only moves the start of a mask pass by
+  a cycle when a row pass ends at that moment, which changes throughput
+  slightly (2.9250 to 2.9181 M blocks/s) but no result or port order that
+  the specification fixes.
+* Two control survivors, ``a_ready`` (a column step never waits at four
+  slices) and the ``slots_used`` limit (the lane queue never holds more than
+  64 terms, so the 256 limit is never reached), cannot be reached by any
+  input sequence at ``MULTIPLIERS`` = 4.
