@@ -393,6 +393,15 @@ Top
      - two lanes and a 40 um channel across, two lane rows and the spine
        down, 15 um margins, 4:3
 
+As built at first placement (runs L2 and T2) the figures grew with the
+synthesized area. The lane has 558,000 um2 of cells, so its core is
+1,689 x 881 um (die 1,708.32 x 895.86 um) and placement ends at 61.0%. The
+top's own logic placed at 770,000 um2, 2.5 times the estimate above, and the
+die is 3,487.68 x 2,615.76 um (4:3), with 40.32 um channels and a spine of
+3,456.96 x 793.80 um. The top's own region then stands at 59.2%. The outline
+is fixed at RTL freeze, once the queues that dominate the top's area have
+been reviewed.
+
 The lanes stand at the four corners: ``u_lane0`` north-west (R0), ``u_lane1``
 north-east (MY), ``u_lane2`` south-west (MX) and ``u_lane3`` south-east (R180).
 Their macros are at the die's outer corners and their ports face the spine.
