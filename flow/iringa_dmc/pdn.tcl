@@ -24,10 +24,12 @@ puts [format "TopMetal1 pairs every %.2f um from %.2f um, one centered on the ch
   $strap_pitch $strap_offset $channel_middle]
 
 # Core grid: rails, TopMetal1 over the spine and channels, TopMetal2 over everything
+# TopMetal1 stops at the core edge: a strap run out to the die edge becomes a
+# TopMetal1 pin there, which is left on nothing once the lanes are cut out.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
