@@ -39,3 +39,10 @@ should on a targets file that expects ``u_lane1`` in R0. Hold, the top's clock
 tree and routing were not run.
 
 .. image:: images/top_t2_placed.png
+
+Follow-up at commit c27a2b9: the two supply items came from -extend_to_boundary
+on the TopMetal1 straps, which made a TopMetal1 pin at each strap's end on
+the die edge; the trim off the lanes then stranded them. With the straps
+stopping at the core edge the pins are only on TopMetal2, check_power_grid
+connects every shape of VDD and VSS, and make top-check passes 14 of 14
+(placement was rerun, 464 s). The slack figures above are from ce6833a.
