@@ -15,8 +15,17 @@ read_db $::env(RESULTS_DIR)/$::env(VIEWS_STEM).odb
 # the SDC is read with SDC_FOR_VIEWS set.
 set ::env(SDC_FOR_VIEWS) 1
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics
+# A routed block is read with the corner's extracted SPEF, a placed one with
+# placement estimates.
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+  puts "Views: parasitics from $::env(VIEWS_SPEF)"
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Timing model and abstract LEF
 file mkdir $::env(VIEWS_DIR)
@@ -25,19 +34,9 @@ write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_c
 puts "Views: wrote $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib"
 if {$view_corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
-  write_abstract_lef -bloat_occupied_layers $lef
-
-  # Open the top supply layer above the block
-  # Bloating blocks the whole outline on every layer in use. The block's only
-  # shapes on its top supply layer are its supply pins, so drop that layer's
-  # obstruction and let the top route over the rest, such as a corridor.
-  set top_layer $::env(VIEWS_OPEN_LAYER)
-  set in [open $lef]
-  set text [read $in]
-  close $in
-  regsub "\n    LAYER $top_layer ;\n     RECT \[^\n\]*;" $text "" text
-  set out [open $lef w]
-  puts -nonewline $out $text
-  close $out
-  puts "Views: wrote $lef, $top_layer left open but for the supply pins"
+  # Abstract with the block's own shapes
+  # Bloated layers would block the whole outline, corridors included, so the
+  # obstructions are the block's real shapes and the top routes in the gaps.
+  write_abstract_lef $lef
+  puts "Views: wrote $lef"
 }

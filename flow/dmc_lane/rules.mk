@@ -10,6 +10,8 @@ LANE_CONFIG := flow/dmc_lane/config.mk
 LANE_TARGETS := flow/dmc_lane/targets.json
 LANE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=8
+LANE_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/dmc_lane/route.mk WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=8
 
 # Stage inputs
 LANE_RTL = $(shell python3 -c "import glob, json; \
@@ -27,8 +29,10 @@ LANE_GPL_INPUTS := $(LANE_CONFIG) $(LANE_TARGETS) flow/dmc_lane/post_global_plac
 LANE_PLACE_INPUTS := $(LANE_CONFIG) flow/dmc_lane/post_detail_place.tcl flow/common/report_placement.tcl
 LANE_CTS_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/dmc_lane/pre_cts.tcl flow/dmc_lane/post_cts.tcl \
   flow/common/post_cts.tcl flow/common/report_clock_tree.tcl
-LANE_ABSTRACT_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/common/write_views.tcl \
-  flow/common/write_views_cts.tcl
+LANE_ROUTE_INPUTS := $(LANE_CONFIG) flow/dmc_lane/route.mk flow/dmc_lane/pre_global_route.tcl flow/common/fastroute.tcl
+LANE_FINAL_INPUTS := $(LANE_CONFIG) flow/dmc_lane/route.mk
+LANE_ABSTRACT_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/common/write_views.tcl flow/common/write_views_cts.tcl \
+  signoff/dmc_lane.toml
 
 # Content stamps
 # A stamp's date moves only when the hash of its stage's inputs changes, so a
@@ -77,14 +81,36 @@ $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sha $(LANE_STAMPS)/place.done
 	$(LANE_ORFS) elapsed
 	touch $@
 
-# Views of the lane after the clock tree, one corner a session
-$(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/cts.done
+# Views of the routed lane, one corner a session
+# Each corner's timing view reads that corner's parasitics as sign-off
+# extracts them from the final layout.
+LANE_EXTRACT := $(LANE_BUILD)/extract
+$(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/final.done
 	@echo "lane: views"
+	$(SIGNOFF) run signoff/dmc_lane.toml --only parasitics --out $(LANE_EXTRACT)
 	for corner in slow typ fast; do \
-	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_OPEN_LAYER=TopMetal1 VIEWS_STEM=4_cts VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS) \
-	    || exit 1; \
+	  case $$corner in typ) spef=typical ;; *) spef=$$corner ;; esac; \
+	  test -f $(LANE_EXTRACT)/parasitics/$$spef.spef || { echo "lane: no $$spef parasitics"; exit 1; }; \
+	  $(LANE_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_STEM=6_final VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS) \
+	    VIEWS_SPEF=$(CURDIR)/$(LANE_EXTRACT)/parasitics/$$spef.spef || exit 1; \
 	done
+	touch $@
+
+# Global route with repair, detailed route and fill cells
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.sha $(LANE_STAMPS)/cts.done
+	@echo "lane: routing"
+	$(LANE_ROUTE_ORFS) do-5_1_grt
+	$(LANE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ROUTE_ORFS) elapsed
+	touch $@
+
+# Final database, extraction, GDS
+$(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.sha $(LANE_STAMPS)/route.done
+	@echo "lane: final database and GDS"
+	$(LANE_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LANE_ROUTE_ORFS) do-gds
+	$(LANE_ROUTE_ORFS) elapsed
 	touch $@
 
 # Floorplan and scan check on the placed lane
@@ -116,10 +142,12 @@ lane-check: $(LANE_STAMPS)/place.done
 	grep -q "^FAIL macro placement: .* overlaps" $(LANE_REPORTS)/moved_macro.txt
 	@echo "lane: check passed, and failed on both bad inputs"
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-abstract
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-abstract
 lane-synth: $(LANE_STAMPS)/synth.done
 lane-floorplan: $(LANE_STAMPS)/floorplan.done
 lane-gpl: $(LANE_STAMPS)/gpl.done
 lane-place: $(LANE_STAMPS)/place.done
 lane-cts: $(LANE_STAMPS)/cts.done
+lane-route: $(LANE_STAMPS)/route.done
+lane-final: $(LANE_STAMPS)/final.done
 lane-abstract: $(LANE_STAMPS)/abstract.done

@@ -1,0 +1,12 @@
+# Lane routing settings
+# The routing stages read the lane's settings and these on top, so that a
+# change here redoes routing only.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Fill cells only: the kit's decap cells are left out of the fill, since
+# placed after routing they break Metal1 rules. The stock global route
+# repairs design rules, timing and antennas; the detailed router repairs
+# antennas again.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
