@@ -13,6 +13,9 @@ all: views
 include flow/dmc_lane/rules.mk
 include flow/iringa_dmc/rules.mk
 
+# Own checks on the netlists
+include tests/scan/rules.mk
+
 # Reference model
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
