@@ -15,6 +15,7 @@ include flow/iringa_dmc/rules.mk
 
 # Own checks on the netlists
 include tests/scan/rules.mk
+include tests/latency/rules.mk
 
 # Reference model
 model-test:
