@@ -15,6 +15,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's memories, which the top's bench around the lane needs
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Inputs that the lane does not read
+[[allow]]
+what = "unread_input"
+names = ["job_data[28]", "job_data[29]", "job_data[30]", "job_data[31]"]
+reason = "bits 31 to 28 of a job header or term beat are 0 by the interface specification and carry nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset arrives already synchronized from the top, which applies the test-mode reset bypass, and the lane's clock gates take scan_en as their test enable, so the lane has no use for the pin"
+
 # Modes
 [[mode]]
 name = "func"

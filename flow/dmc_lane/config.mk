@@ -92,13 +92,23 @@ export SKIP_REPORT_METRICS = 1
 # from the built tree, so the stock repair after the tree is replaced by
 # flow/common/post_cts.tcl, which reads the SDC again first. The lane's hooks
 # keep the memories off a macro tree of their own and the root clock gate
-# first after core_clk. Hold is repaired at both corners.
+# first after core_clk. Hold is repaired at both corners, with margins that
+# cover the difference between the flow's parasitics and sign-off's.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.06
+
+# Design rule margins
+# Placement estimates fell short of the extracted routes: two placement
+# buffers drove memory inputs at 0.75 ns against the memories' 0.595 ns, and
+# memory capture flip-flops drove 395 fF against 300. Every repair keeps a
+# quarter of each limit in hand.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -36,7 +36,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $corridor_width -pitch $corridor_pitch \
   -offset $corridor_offset -number_of_straps $corridor_pairs
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 50.4 -offset 10.0
+# Metal5 straps lie mid-row, 14 rows apart, so that none covers a Metal1 rail
+# of the other net, whose stacked vias up to TopMetal1 would then be dropped
+# along the whole rail.
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 52.92 -offset 9.45
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch \
   -offset $top_offset -number_of_straps $top_pairs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -89,11 +89,11 @@ $(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/final.d
 	@echo "lane: views"
 	$(SIGNOFF) run signoff/dmc_lane.toml --only parasitics --out $(LANE_EXTRACT)
 	for corner in slow typ fast; do \
-	  case $$corner in typ) spef=typical ;; *) spef=$$corner ;; esac; \
-	  test -f $(LANE_EXTRACT)/parasitics/$$spef.spef || { echo "lane: no $$spef parasitics"; exit 1; }; \
+	  spef=$$(ls $(LANE_EXTRACT)/parasitics/$${corner}_*.spef 2>/dev/null); \
+	  test -f "$$spef" || { echo "lane: no $$corner parasitics"; exit 1; }; \
 	  $(LANE_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_STEM=6_final VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS) \
-	    VIEWS_SPEF=$(CURDIR)/$(LANE_EXTRACT)/parasitics/$$spef.spef || exit 1; \
+	    VIEWS_SPEF=$(CURDIR)/$$spef || exit 1; \
 	done
 	touch $@
 
