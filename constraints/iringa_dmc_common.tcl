@@ -6,6 +6,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
+# Transition limit
+# The kit allows 2.5 ns, while a clock gate's enable setup grows from about
+# 0.1 ns at a sharp edge to 0.7 ns at that slew, so every net is held to 1 ns.
+set_max_transition 1.0 [current_design]
+
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

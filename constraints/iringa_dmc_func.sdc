@@ -39,8 +39,13 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrd
 # scan_en and the chains into the lanes and the top's core domain are timed on core_clk, chain 11 on hclk.
 set core_chain_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
 set core_chain_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}
-set_input_delay {*}$core -max 4.167 [get_ports [concat scan_en $core_chain_in]]
-set_input_delay {*}$core -min 0.0 [get_ports [concat scan_en $core_chain_in]]
+set_input_delay {*}$core -max 4.167 [get_ports $core_chain_in]
+set_input_delay {*}$core -min 0.0 [get_ports $core_chain_in]
+# scan_en stays at 0 through functional operation and changes only in test,
+# where the shift mode times it. The flow sees it here only so that the shift
+# paths get hold repair, so it is given the whole period for its fan-out to
+# the top's 7,900 flip-flops and four lane ports instead of half of it.
+set_input_delay {*}$core 0.0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 5.0 [get_ports {scan_in[11]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[11]}]
 set_output_delay {*}$core -max 4.167 [get_ports $core_chain_out]

@@ -58,7 +58,16 @@
     "instance": "dut.u_lane0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=sweep",
+      "+test=table",
+      "+test=backpressure",
+      "+test=review",
+      "+test=resets +verilator+rand+reset+2 +test_mode=1"
     ]
   },
   "spec": "doc/interface.rst",

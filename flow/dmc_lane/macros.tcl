@@ -36,9 +36,10 @@ puts "Upper bank $upper_bank at ($west, $upper_y) R0"
 place_macro -macro_name $upper_bank -location [list $west $upper_y] -orientation R0 -exact
 
 # Lower bank, mirrored so that its pins face the upper bank's
-# The channel between them holds the bank write registers: 20 rows, two
-# halos of 20 um and about nine rows of cells.
-set channel 75.6
+# The channel between them holds the bank write registers and the read
+# captures: 24 rows, two halos of 20 um and about 13 rows of cells. At 20
+# rows, global routing overflowed on Metal3 at the channel's east mouth.
+set channel 90.72
 set lower_y [expr {$upper_y - $channel - $bank_height}]
 puts "Lower bank $lower_bank at ($west, $lower_y) MX"
 place_macro -macro_name $lower_bank -location [list $west $lower_y] -orientation MX -exact

@@ -14,11 +14,13 @@ LANE_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/dmc_lane/route.mk WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=8
 
 # Stage inputs
+# designs/dmc_lane.json counts through the RTL files that it lists, so a
+# change to its bench alone redoes no stage.
 LANE_RTL = $(shell python3 -c "import glob, json; \
   files = json.load(open('designs/dmc_lane.json'))['files']; \
   print(' '.join(sorted(set(p for f in files for p in glob.glob(f)))))")
 LANE_SDC := constraints/dmc_lane_func.sdc constraints/dmc_lane_shift.sdc constraints/dmc_lane_common.tcl
-LANE_SYNTH_INPUTS = $(LANE_CONFIG) designs/dmc_lane.json $(LANE_RTL) $(LANE_SDC) flow/common/synth.tcl
+LANE_SYNTH_INPUTS = $(LANE_CONFIG) $(LANE_RTL) $(LANE_SDC) flow/common/synth.tcl
 LANE_FLOORPLAN_INPUTS := $(LANE_CONFIG) flow/dmc_lane/post_floorplan.tcl flow/dmc_lane/macros.tcl \
   flow/dmc_lane/rows.tcl flow/dmc_lane/pdn.tcl flow/common/scan_replace.tcl \
   flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl

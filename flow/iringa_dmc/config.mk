@@ -74,6 +74,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+# The global-placement hook shares tie cells, one per 32 tied pins at most
+# within a 100 um box, as in the lane. The stage has lost the platform's tie
+# settings by then, so they travel under a name of their own.
+export TIE_SHARE_CELLS = $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
+export TIE_SHARE_FANOUT = 32
+export TIE_SHARE_SPAN = 100
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree

@@ -9,6 +9,12 @@ TOP_LANE_VIEWS ?= $(CURDIR)/build/lane/views
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8
+TOP_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/route.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+  LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8
+TOP_CTS_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/cts.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+  LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8
 
 # Stage inputs
 TOP_RTL = $(shell python3 -c "import glob, json; \
@@ -16,12 +22,17 @@ TOP_RTL = $(shell python3 -c "import glob, json; \
   print(' '.join(sorted(files('iringa_dmc') - files('dmc_lane'))))")
 TOP_SDC := constraints/iringa_dmc_func.sdc constraints/iringa_dmc_shift.sdc constraints/iringa_dmc_common.tcl
 TOP_VIEWS = $(wildcard $(TOP_LANE_VIEWS)/dmc_lane*)
-TOP_SYNTH_INPUTS = $(TOP_CONFIG) designs/iringa_dmc.json $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) flow/common/synth.tcl
+TOP_SYNTH_INPUTS = $(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/post_floorplan.tcl flow/iringa_dmc/macros.tcl \
   flow/iringa_dmc/pins.tcl flow/iringa_dmc/rows.tcl flow/iringa_dmc/pdn.tcl flow/iringa_dmc/trim_grid.tcl flow/common/scan_replace.tcl \
   flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
 TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iringa_dmc/post_global_place.tcl \
-  flow/iringa_dmc/post_detail_place.tcl flow/common/scan_stitch.tcl
+  flow/iringa_dmc/post_detail_place.tcl flow/common/scan_stitch.tcl flow/common/tie_share.tcl
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/pre_cts.tcl \
+  flow/iringa_dmc/post_cts.tcl
+TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
+  flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk
 
 # Content stamps
 # A stamp's date moves only when the hash of its stage's inputs changes, so a
@@ -49,6 +60,31 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.do
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) do-place elapsed
+	touch $@
+
+# Clock tree, memory clocks on the register tree, repair, and its report
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.done
+	$(TOP_CTS_ORFS) do-cts
+	$(TOP_CTS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iringa_dmc/report_clock_tree.tcl RUN_LOG_NAME_STEM=4_report \
+	  REPORT_STEM=4_cts
+	$(TOP_CTS_ORFS) elapsed
+	touch $@
+
+# Global route with repair, detailed route and fill cells
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/cts.done
+	$(TOP_ROUTE_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) elapsed
+	touch $@
+
+# Final database, extraction, GDS
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha $(TOP_STAMPS)/route.done
+	$(TOP_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ROUTE_ORFS) do-gds
+	$(TOP_ROUTE_ORFS) elapsed
 	touch $@
 
 # Placement report and picture
@@ -79,8 +115,12 @@ $(TOP_STAMPS)/check.done: $(TOP_STAMPS)/place.done flow/iringa_dmc/targets.json 
 	@echo "top: check passed, and failed on the bad input"
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/report.done
 top-check: $(TOP_STAMPS)/check.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done

@@ -1,0 +1,22 @@
+# Top routing settings
+# Routing stages read the clock tree's settings and these on top, so that a
+# change here redoes routing only.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
+
+# Antennas at the lanes
+# The lanes' abstract carries no antenna values, so the hook before global
+# routing puts a diode beside every lane input and every gate that a lane
+# output drives.
+export ANTENNA_BLOCKS = dmc_lane
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
+# Design rule margins
+# Routed wires came out longer than the placement estimates in the lane, so
+# the repairs at global route keep a fifth of each limit in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Fill cells only: the kit's decap cells are left out of the fill, since
+# placed after routing they break Metal1 rules.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
