@@ -16,6 +16,9 @@ include flow/iringa_dmc/rules.mk
 # Own checks on the netlists
 include tests/scan/rules.mk
 include tests/latency/rules.mk
+include scripts/flat_timing/rules.mk
+include scripts/clock_tree/rules.mk
+include scripts/utilization/rules.mk
 
 # Reference model
 model-test:

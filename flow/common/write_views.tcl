@@ -36,7 +36,39 @@ if {$view_corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
   # Abstract with the block's own shapes
   # Bloated layers would block the whole outline, corridors included, so the
-  # obstructions are the block's real shapes and the top routes in the gaps.
+  # obstructions are the block's own shapes.
   write_abstract_lef $lef
-  puts "Views: wrote $lef"
+
+  # Open the top supply layer between the supply pins
+  # The writer merges the block's TopMetal1 straps into one obstruction from
+  # the first strap to the last, although they are its only shapes there and
+  # stand in the LEF as supply pins. Drop that layer's obstructions wider and
+  # taller than 10 um, and keep the straps' short ends, so that the top
+  # routes between the straps as well as in the corridor.
+  set top_layer $::env(VIEWS_OPEN_LAYER)
+  set in [open $lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set dropping [expr {$layer eq $top_layer}]
+    }
+    if {$in_obstruction && $dropping && \
+        [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1] && \
+        $x1 - $x0 > 10 && $y1 - $y0 > 10} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set out [open $lef w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+  puts "Views: wrote $lef, $dropped $top_layer obstructions dropped"
 }

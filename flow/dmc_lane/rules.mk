@@ -95,6 +95,7 @@ $(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/final.d
 	  test -f "$$spef" || { echo "lane: no $$corner parasitics"; exit 1; }; \
 	  $(LANE_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_STEM=6_final VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS) \
+	    VIEWS_OPEN_LAYER=TopMetal1 \
 	    VIEWS_SPEF=$(CURDIR)/$$spef || exit 1; \
 	done
 	touch $@

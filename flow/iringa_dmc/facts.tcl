@@ -34,7 +34,7 @@ set scan_clocks {}
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^sg13g2_(s?df|dl|slgcp)} [$master getName]]} {
+  if {[$master isBlock] || ![regexp {^sg13g2_(s?df|dl[lh]|slgcp)} [$master getName]]} {
     continue
   }
   if {[$inst findITerm SCD] ne "NULL"} {

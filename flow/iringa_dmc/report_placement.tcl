@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $size}]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set register [regexp {^sg13g2_(s?df|dl)} [$master getName]]
+  set register [regexp {^sg13g2_(s?df|dl[lh])} [$master getName]]
   foreach {name region} $regions {
     if {[inside $x $y $region]} {
       set area($name) [expr {$area($name) + $size}]

@@ -1,0 +1,270 @@
+# Flat design in OpenSTA
+
+# Stop with a reason
+proc stop {reason} {
+  puts "ERROR: $reason"
+  exit 1
+}
+
+# Read an SDC and stop on a name it can't find
+proc read_constraints {file} {
+  if {![file exists $file]} {
+    stop "missing SDC $file"
+  }
+  set log $::out/read_[file rootname [file tail $file]].txt
+  sta::redirect_file_begin $log
+  set failed [catch {read_sdc $file} message]
+  sta::redirect_file_end
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  puts -nonewline $text
+  if {$failed} {
+    stop "reading $file: $message"
+  }
+  set unmatched [lsearch -all -inline -regexp [split $text \n] {not found}]
+  if {[llength $unmatched]} {
+    stop "$file names objects that the flat design lacks: [join [lrange $unmatched 0 4] {; }]"
+  }
+}
+
+# Settings from make
+proc setting {name} {
+  if {![info exists ::env($name)]} {
+    stop "$name is not set"
+  }
+  return $::env($name)
+}
+
+set design [setting FLAT_DESIGN]
+set corner [setting FLAT_CORNER]
+set out [setting FLAT_OUT]
+file mkdir $out
+
+# Pick the corner's views
+# The kit characterizes its fast SRAM views at -55 C and its fast cells at
+# -40 C, and both stand for the fast corner.
+switch $corner {
+  slow {
+    set cell_view sg13g2_stdcell_slow_1p08V_125C
+    set sram_view slow_1p08V_125C
+  }
+  fast {
+    set cell_view sg13g2_stdcell_fast_1p32V_m40C
+    set sram_view fast_1p32V_m55C
+  }
+  default {
+    stop "unknown corner $corner, expected slow or fast"
+  }
+}
+
+# Read one corner's Liberty
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty [list $kit/sg13g2_stdcell/lib/$cell_view.lib]
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  lappend liberty $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
+}
+foreach file $liberty {
+  if {![file exists $file]} {
+    stop "missing Liberty $file"
+  }
+  puts "flat design: reading [file tail $file]"
+  read_liberty $file
+}
+
+# Choose netlists and parasitics
+# The top's netlist holds each lane as a black box, which the lane's own
+# netlist then defines.
+set lane_netlist [setting FLAT_LANE_NETLIST]
+set lane_spef [setting FLAT_LANE_SPEF]
+switch $design {
+  iringa_dmc {
+    set netlists [list [setting FLAT_TOP_NETLIST] $lane_netlist]
+    set top_spef [setting FLAT_TOP_SPEF]
+  }
+  dmc_lane {
+    set netlists [list $lane_netlist]
+    set top_spef $lane_spef
+    set lane_spef ""
+  }
+  default {
+    stop "unknown design $design, expected iringa_dmc or dmc_lane"
+  }
+}
+
+# Read and link the netlists
+foreach file $netlists {
+  if {![file exists $file]} {
+    stop "missing netlist $file"
+  }
+  puts "flat design: reading $file"
+  read_verilog $file
+}
+link_design $design
+
+# Check every leaf cell against the Liberty
+# A module that no netlist defines is linked as an empty black box, which
+# has no Liberty cell either.
+set unlinked {}
+set leaves_under [dict create]
+foreach inst [sta::network_leaf_instances] {
+  if {[$inst liberty_cell] eq "NULL"} {
+    lappend unlinked "[get_full_name $inst] ([get_property $inst ref_name])"
+  }
+  dict incr leaves_under [get_full_name [$inst parent]]
+}
+set leaf_count [sta::network_leaf_instance_count]
+puts "flat design: $leaf_count leaf instances, [llength $unlinked] without a Liberty cell"
+if {[llength $unlinked]} {
+  stop "[llength $unlinked] unlinked instances, such as [lrange $unlinked 0 4]"
+}
+
+# Find the four lanes
+set lanes {}
+if {$design eq "iringa_dmc"} {
+  foreach inst [get_cells -filter "ref_name == dmc_lane" *] {
+    set name [get_full_name $inst]
+    if {[$inst is_leaf]} {
+      stop "$name is linked as a leaf cell, not from the lane's netlist"
+    }
+    set count [expr {[dict exists $leaves_under $name] ? [dict get $leaves_under $name] : 0}]
+    if {$count == 0} {
+      stop "$name holds no cells"
+    }
+    puts "flat design: lane $name with $count leaf instances"
+    lappend lanes $name
+  }
+  set lanes [lsort $lanes]
+  if {[llength $lanes] != 4} {
+    stop "found [llength $lanes] lane instances ([join $lanes {, }]), expected 4"
+  }
+}
+
+# Name a SPEF and its origin
+proc spef_source {file} {
+  if {![file exists $file]} {
+    stop "missing SPEF $file"
+  }
+  set handle [open $file]
+  set first [gets $handle]
+  close $handle
+  return [expr {[string match "// Parasitics estimated*" $first] ? "$file (estimated from placement)" : $file}]
+}
+
+# Read a SPEF and list the names it lacks
+# The final netlists leave out the physical-only antenna diodes, so the
+# SPEF's ANTENNA_ pins are not found and their capacitance, about 1 fF each,
+# is lost. Any other name that is not found stops the run.
+proc read_parasitics {file args} {
+  set log $::out/read_[file rootname [file tail $file]][join $args _].txt
+  sta::redirect_file_begin $log
+  set failed [catch {read_spef {*}$args $file} message]
+  sta::redirect_file_end
+  if {$failed} {
+    stop "reading $file: $message"
+  }
+  set handle [open $log]
+  set lines [split [read $handle] \n]
+  close $handle
+  set diodes {}
+  foreach line [lsearch -all -inline $lines "*not found*"] {
+    if {![regexp {(?:net|instance) (ANTENNA_\d+)(?::\S+)? not found} $line -> diode]} {
+      stop "$file does not fit the netlist: $line"
+    }
+    lappend diodes $diode
+  }
+  return [llength [lsort -unique $diodes]]
+}
+
+# Read the parasitics
+# Read the top's SPEF before the lanes'. In the other order OpenSTA loses
+# the nets that cross a lane port, which keep only their lane side.
+set parasitics {}
+set complete_parasitics [expr {$top_spef ne "" && ($lane_spef ne "" || $design eq "dmc_lane")}]
+set missing_diodes 0
+if {$top_spef ne ""} {
+  lappend parasitics [spef_source $top_spef]
+  puts "flat design: reading $top_spef"
+  incr missing_diodes [read_parasitics $top_spef]
+}
+if {$lane_spef ne ""} {
+  lappend parasitics "[spef_source $lane_spef] for [join $lanes {, }]"
+  foreach lane $lanes {
+    puts "flat design: reading $lane_spef for $lane"
+    incr missing_diodes [read_parasitics $lane_spef -path $lane]
+  }
+}
+if {$missing_diodes} {
+  puts "flat design: $missing_diodes antenna diodes of the SPEF are not in the netlists"
+  lappend parasitics "$missing_diodes antenna diodes not in the netlists"
+}
+if {[llength $parasitics] && !$complete_parasitics} {
+  lappend parasitics [expr {$top_spef eq "" ? "none for the top" : "none for the lanes"}]
+}
+
+# Check the annotation
+# A driver without a load has no net in the SPEF and is left out. While
+# only one level has a SPEF, the other level's drivers are left out, and so
+# are the nets that cross between the two.
+set unannotated {}
+set unchecked 0
+set checked_driver 0
+if {[llength $parasitics]} {
+  set annotation_file $out/annotation.txt
+  report_parasitic_annotation -report_unannotated > $annotation_file
+  set handle [open $annotation_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section $kind
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {$section eq "" || ![regexp {^( +)\S} $line -> indent] || [string length $indent] > 2} {
+      stop "unexpected line in $annotation_file: $line"
+    }
+    # Take a load under a partly annotated driver along with its driver
+    if {[string length $indent] == 2} {
+      if {$section ne "partially unannotated"} {
+        stop "unexpected line in $annotation_file: $line"
+      }
+      if {$checked_driver} {
+        lset unannotated end "[lindex $unannotated end], [sta::get_full_name [sta::find_pin $name]]"
+      }
+      continue
+    }
+    set checked_driver 0
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      stop "no pin $name from $annotation_file"
+    }
+    set in_lane [expr {[lindex [split [get_full_name $pin] /] 0] in $lanes}]
+    if {!$complete_parasitics && ($section eq "partially unannotated" || ($in_lane ? $lane_spef : $top_spef) eq "")} {
+      incr unchecked
+      continue
+    }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {$section eq "partially unannotated" || $loads > 0} {
+      lappend unannotated "$section [get_full_name $pin]"
+      set checked_driver 1
+    }
+  }
+  puts "flat design: [llength $unannotated] loaded drivers without full parasitics, $unchecked left unchecked"
+  if {[llength $unannotated]} {
+    stop "[llength $unannotated] loaded drivers lack parasitics, such as [lrange $unannotated 0 4]"
+  }
+} else {
+  puts "flat design: no SPEF read, so wires have no delay and the figures are estimates"
+}
