@@ -16,6 +16,7 @@ include flow/iringa_dmc/rules.mk
 # Own checks on the netlists
 include tests/scan/rules.mk
 include tests/latency/rules.mk
+include tests/power/rules.mk
 include scripts/flat_timing/rules.mk
 include scripts/clock_tree/rules.mk
 include scripts/utilization/rules.mk
@@ -51,8 +52,10 @@ TOP_SYNTH_V := build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/1_2_yosys.v
 lane-early: lane-gpl
 	$(SIGNOFF) run signoff/dmc_lane.toml --early $(LANE_GPL_ODB) --out build/signoff/dmc_lane.early
 
-top-early: top-synth lane-abstract
-	$(SIGNOFF) run signoff/iringa_dmc.toml --early $(TOP_SYNTH_V) --out build/signoff/iringa_dmc.early
+# The landing test runs these with TOP_LANE_VIEWS set to the lane's early views.
+top-early: top-synth
+	$(SIGNOFF) run signoff/iringa_dmc.toml --early $(TOP_SYNTH_V) --out build/signoff/iringa_dmc.early \
+	  -D lane_views=$(patsubst $(CURDIR)/%,%,$(TOP_LANE_VIEWS))
 
 # Four-state reset check on the RTL
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \

@@ -8,14 +8,15 @@ import time
 STEPS = [
     ("model", "python3 -m pytest -q model/test_model.py"),
     ("lock", "signoff lock"),
-    ("top function", "signoff run signoff/iringa_dmc.toml --only lock,design,bench,mutants"),
+    ("top function", "signoff run signoff/iringa_dmc.toml --only lock,design,bench,coverage,mutants"),
     ("lane function", "signoff run signoff/dmc_lane.toml --only lock,design"),
     ("four-state reset", "make fourstate"),
     ("lane placement", "make lane-gpl"),
     ("lane checks", "make lane-check"),
     ("lane early", "make lane-early"),
-    ("top synthesis", "make top-synth"),
-    ("top early", "make top-early"),
+    ("lane early views", "make lane-early-views"),
+    ("top synthesis", "make top-synth TOP_LANE_VIEWS=$PWD/build/lane/views_early"),
+    ("top early", "make top-early TOP_LANE_VIEWS=$PWD/build/lane/views_early"),
 ]
 
 

@@ -3,6 +3,10 @@ include = "signoff/iringa_dmc.limits.toml"
 design = "designs/iringa_dmc.json"
 patience = 4
 
+# The lane's views; the landing test takes its early views
+[vars]
+lane_views = "build/lane/views"
+
 [files]
 synth = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/1_2_yosys.v"
 odb = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/6_final.odb"
@@ -21,9 +25,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # Hardened lane partition
 [[macro]]
 name = "dmc_lane"
-lef = "build/lane/views/dmc_lane.lef"
+lef = "$lane_views/dmc_lane.lef"
 gds = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.gds"
-lib = { slow = "build/lane/views/dmc_lane_slow.lib", typical = "build/lane/views/dmc_lane_typ.lib", fast = "build/lane/views/dmc_lane_fast.lib" }
+lib = { slow = "$lane_views/dmc_lane_slow.lib", typical = "$lane_views/dmc_lane_typ.lib", fast = "$lane_views/dmc_lane_fast.lib" }
 
 # Modes
 [[mode]]

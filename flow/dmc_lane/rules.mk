@@ -100,6 +100,20 @@ $(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/final.d
 	done
 	touch $@
 
+# Early views after the clock tree
+# The top's synthesis and its early sign-off need only the lane's pins and a
+# rough timing view, so the landing test builds these from the lane after
+# its clock tree, with placement parasitics, instead of routing the lane.
+LANE_EARLY_VIEWS := $(LANE_BUILD)/views_early
+$(LANE_STAMPS)/early_views.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/cts.done
+	@echo "lane: early views"
+	for corner in slow typ fast; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=early_views_$$corner \
+	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_STEM=4_cts VIEWS_DIR=$(CURDIR)/$(LANE_EARLY_VIEWS) \
+	    VIEWS_OPEN_LAYER=TopMetal1 || exit 1; \
+	done
+	touch $@
+
 # Global route with repair, detailed route and fill cells
 $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.sha $(LANE_STAMPS)/cts.done
 	@echo "lane: routing"
@@ -145,7 +159,7 @@ lane-check: $(LANE_STAMPS)/place.done
 	grep -q "^FAIL macro placement: .* overlaps" $(LANE_REPORTS)/moved_macro.txt
 	@echo "lane: check passed, and failed on both bad inputs"
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-abstract
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-abstract lane-early-views
 lane-synth: $(LANE_STAMPS)/synth.done
 lane-floorplan: $(LANE_STAMPS)/floorplan.done
 lane-gpl: $(LANE_STAMPS)/gpl.done
@@ -154,3 +168,4 @@ lane-cts: $(LANE_STAMPS)/cts.done
 lane-route: $(LANE_STAMPS)/route.done
 lane-final: $(LANE_STAMPS)/final.done
 lane-abstract: $(LANE_STAMPS)/abstract.done
+lane-early-views: $(LANE_STAMPS)/early_views.done

@@ -20,3 +20,11 @@ export CAP_MARGIN = 20
 # Fill cells only: the kit's decap cells are left out of the fill, since
 # placed after routing they break Metal1 rules.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Global routing with overflow left for the detailed router
+# With the lanes' final views the spine still overflowed by about 150 gcells
+# after three rounds of rerouting: horizontal layers west of the memories at
+# the south lanes' pin row, and upward into the north channel's mouth. The
+# floorplan has no room for more tracks there, so the detailed router is
+# left to resolve it, and the overflow is reported with the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

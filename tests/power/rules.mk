@@ -1,0 +1,177 @@
+# Idle power and clock gating
+
+POWER_BUILD := build/power
+POWER_LANE_RESULTS := build/lane/orfs/results/ihp-sg13g2/dmc_lane/base
+POWER_TOP_RESULTS := build/top/orfs/results/ihp-sg13g2/iringa_dmc/base
+
+# Netlists and parasitics of both levels
+POWER_LANE_NETLIST ?= $(POWER_LANE_RESULTS)/6_final.v
+POWER_LANE_SPEF ?= $(POWER_LANE_RESULTS)/6_final.spef
+POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
+POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef
+POWER_BOUND ?= 0.15
+
+# Kit views and bench sources
+POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_LIBERTY := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_SRAM_MODELS := $(addprefix $(POWER_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+POWER_DESIGN_FILES = $(shell python3 -c "import glob, json; \
+  design = json.load(open('designs/iringa_dmc.json')); \
+  print(' '.join(sorted(set(p for f in design['$(1)'] for p in glob.glob(f)))))")
+POWER_RTL = $(call POWER_DESIGN_FILES,files)
+POWER_BENCH = $(shell python3 -c "import glob, json; \
+  bench = json.load(open('designs/iringa_dmc.json'))['bench']; \
+  print(' '.join(sorted(set(p for f in bench['files'] + bench['data'] for p in glob.glob(f)))))")
+POWER_HARNESS := tests/power/power_tb.sv tests/power/power_main.cpp tests/power/trace.vlt
+
+# One simulator build per level, two threads
+POWER_VERILATOR := verilator --cc --exe --build --timing --trace-saif --trace-underscore -j 2 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL -DUNIT_DELAY= --top-module power_tb -o power_sim
+POWER_CELLS := python3 tests/power/cell_models.py --liberty $(POWER_LIBERTY)
+
+# Parasitics as described in the report
+POWER_LANE_TEXT = $(POWER_LANE_NETLIST) with $(if $(findstring /interim/,$(POWER_LANE_SPEF)),placement-estimated \
+  parasitics $(POWER_LANE_SPEF) (interim),$(POWER_LANE_SPEF))
+POWER_TOP_TEXT = $(POWER_TOP_NETLIST) with $(if $(findstring /interim/,$(POWER_TOP_SPEF)),placement-estimated \
+  parasitics $(POWER_TOP_SPEF) (interim),$(POWER_TOP_SPEF))
+
+# Copies of the netlists and parasitics
+# Every run works on its own copies, because the flow can rewrite a level's
+# results while the simulation runs. A copy and its stamp change only when a
+# file's content or path changes, so the final netlists replace the interim ones.
+POWER_COPY := $(POWER_BUILD)/gate/copy
+POWER_LANE_COPY := $(POWER_COPY)/dmc_lane
+POWER_TOP_COPY := $(POWER_COPY)/iringa_dmc
+
+define POWER_SNAPSHOT
+@mkdir -p $(POWER_COPY)/new
+@for file in $(1) $(2); do test -f $$file || { echo "power: FAIL, no $(3) $$file"; exit 1; }; done
+@cp $(1) $(POWER_COPY)/new/dmc_lane.$(4)
+@cp $(2) $(POWER_COPY)/new/iringa_dmc.$(4)
+@(echo $(1) $(2); cd $(POWER_COPY)/new && sha256sum dmc_lane.$(4) iringa_dmc.$(4)) > $@.new
+@if cmp -s $@.new $@; then rm $@.new $(POWER_COPY)/new/*.$(4); \
+  else mv $(POWER_COPY)/new/*.$(4) $(POWER_COPY)/ && mv $@.new $@ && echo "power: $(3) changed"; fi
+endef
+
+.PHONY: power-stamp-force
+$(POWER_BUILD)/gate/netlists.sha: power-stamp-force
+	$(call POWER_SNAPSHOT,$(POWER_LANE_NETLIST),$(POWER_TOP_NETLIST),netlist,v)
+
+$(POWER_BUILD)/gate/parasitics.sha: power-stamp-force
+	$(call POWER_SNAPSHOT,$(POWER_LANE_SPEF),$(POWER_TOP_SPEF),parasitics,spef)
+
+# RTL simulator
+$(POWER_BUILD)/rtl/obj/power_sim: $(POWER_RTL) $(POWER_BENCH) $(POWER_HARNESS) tests/power/cell_models.py
+	@echo "power: building the RTL simulator"
+	@mkdir -p $(POWER_BUILD)/rtl
+	$(POWER_CELLS) --out $(POWER_BUILD)/rtl/cell_models.v $(POWER_RTL)
+	$(POWER_VERILATOR) --Mdir $(POWER_BUILD)/rtl/obj $(POWER_HARNESS) $(POWER_RTL) $(POWER_SRAM_MODELS) \
+	  $(POWER_BUILD)/rtl/cell_models.v $(filter %.sv,$(POWER_BENCH)) > $(POWER_BUILD)/rtl/build.log 2>&1 \
+	  || { tail -20 $(POWER_BUILD)/rtl/build.log; exit 1; }
+
+# Gate-level simulator on both netlists
+$(POWER_BUILD)/gate/obj/power_sim: $(POWER_BUILD)/gate/netlists.sha $(POWER_BENCH) $(POWER_HARNESS) \
+  tests/power/cell_models.py
+	@echo "power: building the gate-level simulator, about ten minutes"
+	$(POWER_CELLS) --out $(POWER_BUILD)/gate/cell_models.v $(POWER_TOP_COPY).v $(POWER_LANE_COPY).v
+	rm -rf $(POWER_BUILD)/gate/obj
+	$(POWER_VERILATOR) --Mdir $(POWER_BUILD)/gate/obj $(POWER_HARNESS) $(POWER_TOP_COPY).v $(POWER_LANE_COPY).v \
+	  $(POWER_SRAM_MODELS) $(POWER_BUILD)/gate/cell_models.v $(filter %.sv,$(POWER_BENCH)) \
+	  > $(POWER_BUILD)/gate/build.log 2>&1 || { tail -20 $(POWER_BUILD)/gate/build.log; exit 1; }
+
+# Activity up to each window mark
+# A forced_ run is the idle run with every lane's clk_en held high.
+POWER_RUN_ARGS = +test=$(patsubst forced_%,%,$(1)) $(if $(filter forced_%,$(1)),+force_clk_en)
+
+define POWER_RUNS
+$(POWER_BUILD)/$(1)/%_start.saif: $(POWER_BUILD)/$(1)/obj/power_sim
+	@echo "power: $(1) $$* run to the window start"
+	timeout 3600 $$< $$(call POWER_RUN_ARGS,$$*) +saif=$$@ +saif_until=start \
+	  > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
+
+$(POWER_BUILD)/$(1)/%_end.saif: $(POWER_BUILD)/$(1)/obj/power_sim
+	@echo "power: $(1) $$* run through the window to the bench's end"
+	timeout 3600 $$< $$(call POWER_RUN_ARGS,$$*) +saif=$$@ +saif_until=end \
+	  > $$(basename $$@).log 2>&1 || { tail -5 $$(basename $$@).log; exit 1; }
+	grep -E "^(FIGURE .*_(start|end)_ns|WINDOW|BENCH)" $$(basename $$@).log
+endef
+$(eval $(call POWER_RUNS,rtl))
+$(eval $(call POWER_RUNS,gate))
+
+# Window activity
+$(POWER_BUILD)/%.activity: $(POWER_BUILD)/%_start.saif $(POWER_BUILD)/%_end.saif tests/power/saif_window.py
+	python3 tests/power/saif_window.py --start $(word 1,$^) --end $(word 2,$^) --out $@
+
+# Gating figures and the annotation of every cell pin
+$(POWER_BUILD)/gate/%.json: $(POWER_BUILD)/gate/%.activity tests/power/activity.py tests/power/netlist.py
+	python3 tests/power/activity.py --liberty $(POWER_LIBERTY) --top-netlist $(POWER_TOP_COPY).v \
+	  --lane-netlist $(POWER_LANE_COPY).v --activity $< --tcl $(basename $@).tcl --figures $@
+
+# Power of each window
+$(POWER_BUILD)/gate/%.power: $(POWER_BUILD)/gate/%.json $(POWER_BUILD)/gate/parasitics.sha tests/power/power.tcl
+	@echo "power: OpenSTA on the $* window"
+	POWER_LANE_NETLIST=$(POWER_LANE_COPY).v POWER_TOP_NETLIST=$(POWER_TOP_COPY).v \
+	  POWER_LANE_SPEF=$(POWER_LANE_COPY).spef POWER_TOP_SPEF=$(POWER_TOP_COPY).spef \
+	  POWER_ACTIVITY_TCL=$(basename $@).tcl POWER_REPORT=$@ \
+	  timeout 3600 sta -no_init -exit tests/power/power.tcl > $(basename $@).sta.log 2>&1 \
+	  || { tail -5 $(basename $@).sta.log; exit 1; }
+	grep "^power:" $(basename $@).sta.log
+
+.PRECIOUS: $(POWER_BUILD)/rtl/%_start.saif $(POWER_BUILD)/rtl/%_end.saif $(POWER_BUILD)/gate/%_start.saif \
+  $(POWER_BUILD)/gate/%_end.saif $(POWER_BUILD)/%.activity \
+  $(POWER_BUILD)/gate/%.json $(POWER_BUILD)/gate/%.power
+
+POWER_CHECK = python3 tests/power/power_check.py --rtl $(POWER_BUILD)/rtl --bound $(POWER_BOUND) \
+  --lane "$(strip $(POWER_LANE_TEXT))" --top "$(strip $(POWER_TOP_TEXT))"
+POWER_INPUTS = $(POWER_BUILD)/rtl/idle.activity $(POWER_BUILD)/rtl/workload.activity \
+  $(POWER_BUILD)/gate/workload.power tests/power/power_check.py
+
+# Bad input: the idle window with every lane clk_en held high must fail
+.PHONY: power-forced-enable
+power-forced-enable: $(POWER_INPUTS) $(POWER_BUILD)/gate/forced_idle.power
+	@echo "power: the check must fail on the idle run with every lane clk_en forced high"
+	status=0; $(POWER_CHECK) --idle $(POWER_BUILD)/gate/forced_idle --workload $(POWER_BUILD)/gate/workload \
+	  --report $(POWER_BUILD)/forced_enable_report.txt > $(POWER_BUILD)/forced_enable.txt || status=$$?; \
+	  grep -E "^(FAIL|POWER)" $(POWER_BUILD)/forced_enable.txt; test $$status -eq 1
+	grep -q "^FAIL  idle standard-cell power is .* of sustained" $(POWER_BUILD)/forced_enable.txt
+	@echo "power: the check failed on the forced enable, as it must"
+
+# Idle power against the bound
+.PHONY: power
+.NOTPARALLEL: power power-forced-enable power-interim
+power: power-forced-enable $(POWER_INPUTS) $(POWER_BUILD)/gate/idle.power
+	$(POWER_CHECK) --idle $(POWER_BUILD)/gate/idle --workload $(POWER_BUILD)/gate/workload \
+	  --report $(POWER_BUILD)/report.txt
+
+# Interim netlists from the newest databases
+# A level without its 6_final.v and 6_final.spef is written from its newest
+# database, with parasitics estimated from placement.
+POWER_LANE_ODB ?= $(lastword $(wildcard $(POWER_LANE_RESULTS)/3_place.odb $(POWER_LANE_RESULTS)/4_cts.odb))
+POWER_TOP_ODB ?= $(lastword $(wildcard $(POWER_TOP_RESULTS)/3_place.odb $(POWER_TOP_RESULTS)/4_cts.odb))
+POWER_LANE_FINAL := $(and $(wildcard $(POWER_LANE_RESULTS)/6_final.v),$(wildcard $(POWER_LANE_RESULTS)/6_final.spef))
+POWER_TOP_FINAL := $(and $(wildcard $(POWER_TOP_RESULTS)/6_final.v),$(wildcard $(POWER_TOP_RESULTS)/6_final.spef))
+
+$(POWER_BUILD)/interim/dmc_lane.v: $(POWER_LANE_ODB) tests/power/interim.tcl
+	@mkdir -p $(POWER_BUILD)/interim
+	POWER_ODB=$(POWER_LANE_ODB) POWER_NETLIST=$@ POWER_SPEF=$(basename $@).spef \
+	  openroad -no_init -exit -threads 2 tests/power/interim.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	grep "^interim:" $(basename $@).log
+
+$(POWER_BUILD)/interim/iringa_dmc.v: $(POWER_TOP_ODB) tests/power/interim.tcl
+	@mkdir -p $(POWER_BUILD)/interim
+	POWER_ODB=$(POWER_TOP_ODB) POWER_NETLIST=$@ POWER_SPEF=$(basename $@).spef \
+	  openroad -no_init -exit -threads 2 tests/power/interim.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	grep "^interim:" $(basename $@).log
+
+.PHONY: power-interim
+power-interim: $(if $(POWER_LANE_FINAL),,$(POWER_BUILD)/interim/dmc_lane.v) \
+  $(if $(POWER_TOP_FINAL),,$(POWER_BUILD)/interim/iringa_dmc.v)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power \
+	  $(if $(POWER_LANE_FINAL),,POWER_LANE_NETLIST=$(POWER_BUILD)/interim/dmc_lane.v \
+	  POWER_LANE_SPEF=$(POWER_BUILD)/interim/dmc_lane.spef) \
+	  $(if $(POWER_TOP_FINAL),,POWER_TOP_NETLIST=$(POWER_BUILD)/interim/iringa_dmc.v \
+	  POWER_TOP_SPEF=$(POWER_BUILD)/interim/iringa_dmc.spef)
