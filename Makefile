@@ -5,13 +5,14 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test model-test bench lane top views signoff clean
+.PHONY: all test model-test bench lane top signoff clean
 
 all: views
 
 # Flow rules of each level
 include flow/dmc_lane/rules.mk
 include flow/iringa_dmc/rules.mk
+include flow/handoff.mk
 
 # Own checks on the netlists
 include tests/scan/rules.mk
@@ -39,8 +40,18 @@ tests/cases/.generated: tests/gen_cases.py model/dmc_model.py model/shift_table.
 test:
 	$(PYTHON) scripts/run_tests.py
 
-# Every level to GDS and sign-off
-signoff: lane-signoff top-signoff
+# Every level to GDS and sign-off, then the own checks on the final netlists
+.PHONY: lane-signoff top-signoff own-checks
+signoff: lane-signoff top-signoff own-checks
+
+lane-signoff: lane-abstract
+	$(SIGNOFF) run signoff/dmc_lane.toml
+
+top-signoff: top-final lane-signoff
+	$(SIGNOFF) run signoff/iringa_dmc.toml
+
+own-checks: top-final lane-abstract
+	$(MAKE) scan latency power flat-timing clock-tree-report utilization
 
 clean:
 	rm -rf build/*
