@@ -126,9 +126,10 @@ their record in ``runs/``.
      - If the sign-off clock check counts the lane's root gate as a port
        register, the gate sits one lane insertion delay from the mean.
      - medium
-     - None yet. Watched at the first lane sign-off run.
-     - ``signoff run`` of ``dmc_lane``, clocks check; not run yet. The lane's
-       tree (run L3) puts the gate near the lane's centre
+     - None needed. The check does not count the gate as a port register.
+     - ``signoff run`` of ``dmc_lane`` (runs L4 and L5): the clocks check's
+       port-register items pass at every corner, with port skew 0.27 ns in
+       L4
    * - R14
      - The plan did not say which macroblock types the command port carries
        or how field prediction becomes jobs.

@@ -365,7 +365,14 @@ Metal4 supply pins, and on TopMetal1, where the supply pins of the lane are.
 A 320 um corridor along the lane's inner (east) edge has no TopMetal1
 straps, so the top can route its own TopMetal1 wires across the lane there. A
 TopMetal1 wire needs 1.64 um width and 1.64 um space and takes every other
-2.28 um track, so the corridor holds 320 / 4.56 = 70 crossings.
+2.28 um track, so the corridor holds 320 / 4.56 = 70 crossings. West of the
+corridor the lane's only TopMetal1 shapes are its supply straps, 2.2 um wide
+and 75.6 um apart, and its abstract leaves the gaps between them open, so the
+top can cross there too.
+
+The lane's Metal5 straps lie mid-row, 14 rows (52.92 um) apart. Where a strap
+covered a Metal1 rail of the other net, the stacked vias from that rail to
+TopMetal1 were dropped along the whole rail (run L4).
 
 Top
 ~~~
@@ -398,9 +405,10 @@ synthesized area. The lane has 558,000 um2 of cells, so its core is
 1,689 x 881 um (die 1,708.32 x 895.86 um) and placement ends at 61.0%. The
 top's own logic placed at 770,000 um2, 2.5 times the estimate above, and the
 die is 3,487.68 x 2,615.76 um (4:3), with 40.32 um channels and a spine of
-3,456.96 x 793.80 um. The top's own region then stands at 59.2%. The outline
-is fixed at RTL freeze, once the queues that dominate the top's area have
-been reviewed.
+3,456.96 x 793.80 um. The top's own region then stands at 59.2%. The
+outline is fixed at RTL freeze (see RTL freeze and outline). The first routed
+lane overflowed at the east mouth of the channel between its banks, so the
+channel is 90.72 um (24 rows) as built, not 60 um (run L4).
 
 The lanes stand at the four corners: ``u_lane0`` north-west (R0), ``u_lane1``
 north-east (MY), ``u_lane2`` south-west (MX) and ``u_lane3`` south-east (R180).
@@ -454,3 +462,41 @@ power is the standard-cell power of an idle run as a share of the sustained
 run, at most 15%. It rests on the lane root gates: with all four lane trees
 stopped, only the top's gated registers, the ungated tree trunk and leakage
 remain.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 08737cf. After it, an RTL change needs a reason
+from a report, a review or a failing test, and coverage is part of the
+landing test.
+
+The outline follows from the synthesized areas and the utilization targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Basis
+     - Width (um)
+     - Height (um)
+     - Die area (mm2)
+   * - ``dmc_lane``
+     - 453,100 um2 of cells (ABC's buffers aside) and 350,694 um2 of
+       memories at 54%, 1.49 mm2 of core at the planned aspect ratio:
+       3,519 sites by 233 rows, 9.6 and 7.56 um margins
+     - 1,708.32
+     - 895.86
+     - 1.530
+   * - ``iringa_dmc``
+     - two lanes and a 40.32 um channel across with 15.36 um margins, 4:3
+     - 3,487.68
+     - 2,615.76
+     - 9.123
+
+The top's height leaves a spine of 793.80 um between the lane rows, and its
+own region (the core less the lanes) is 2,816,377 um2. With 903,901 um2 of
+memories, 52% leaves 560,615 um2 for cells. The top's logic placed at about
+770,000 um2 (run T2), which would need 3.22 mm2 of own region at 52%, so the
+region runs above its starting target: 59.2% placed in run T2. A larger spine
+would have to grow the die at 4:3 in both directions.
+

@@ -109,3 +109,37 @@ routed result.
      -
      -
      - ``f1_function.rst``
+   * - L4
+     - 30aae25
+     - lane
+     - routed, GDS, sign-off FAIL
+     - -0.001
+     - -0.001
+     - -0.014 fast
+     - 84, then 0
+     - 0
+     - 633,779
+     - ``l4_lane_routed.rst``
+   * - T3
+     - 30aae25 to fddca3d
+     - top
+     - clock tree (three tries), global route (two tries)
+     - -1.158, -0.449, -0.075 (functional)
+     - -32.9, -4.0, -0.095
+     - +0.046 fast (try 3)
+     - about 500, then 115 to 270 gcells
+     - not run
+     - about 770,000
+     - ``t3_top_cts.rst``
+   * - L5
+     - 1b027dd
+     - lane
+     - routed, GDS, sign-off OPEN (26 pass, 2 open)
+     - +0.052
+     - 0.000
+     - +0.002 fast
+     - 0
+     - 0 (kit deck clean)
+     - 639,298
+     - ``l5_lane_signoff.rst``
+

@@ -27,4 +27,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # the south lanes' pin row, and upward into the north channel's mouth. The
 # floorplan has no room for more tracks there, so the detailed router is
 # left to resolve it, and the overflow is reported with the run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# No repair at global route
+# With that overflow the incremental reroute after the first repair ran for
+# over 30 minutes without end. Timing was within 0.08 ns after the clock
+# tree, so the top goes to detailed routing unrepaired and is mended by ECO
+# on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
