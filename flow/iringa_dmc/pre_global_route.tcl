@@ -12,5 +12,17 @@ set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 set_global_routing_layer_adjustment TopMetal1 0.10
 
+# Leave the overflow to the detailed router
+# Every global_route call sets the router's congestion setting from its own
+# flags, and the flow's incremental routes do not take GLOBAL_ROUTE_ARGS, so
+# every call gets -allow_congestion.
+if {[info commands ::project_global_route] eq ""} {
+  rename ::global_route ::project_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    ::project_global_route {*}$args
+  }
+}
+
 # Diodes at the lanes' pins
 source $::env(COMMON_FLOW)/block_antennas.tcl
