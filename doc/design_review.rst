@@ -89,8 +89,9 @@ their record in ``runs/``.
      - high
      - 320 um corridors without TopMetal1 straps (70 wires each). The return
        uses the north channel, request and writeback the corridors.
-     - Top global route with the lane abstracts, overflow per layer in the
-       channel and corridors; not run yet
+     - Top global route with the lanes' routed views (run T4): 203 of the
+       353 overflow is vertical in the north lanes' corridors, 5 in the
+       north channel, 3 in the south corridors. Open
    * - R9
      - The area rows left out halos and the bank channel, so the lane reached
        55 to 61% and the spine 56 to 68%. The 70 um bands could not hold the
@@ -106,7 +107,9 @@ their record in ``runs/``.
      - medium
      - Port registers sit in the bands at the channels' spine ends, the
        channels carry wires and repeaters only.
-     - Top placement, channel blockages, slow-corner paths from ``mrd_data``
+     - Top placement, channel blockages, slow-corner paths from
+       ``mrd_data``; after the top's tree the north channel holds 360 cells
+       and no register (run T3). Run T4's overflow there is 5
    * - R11
      - Every path had 0.25 ns setup uncertainty, while ``hclk`` needs 0.30 ns.
      - low

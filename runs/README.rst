@@ -142,4 +142,15 @@ routed result.
      - 0 (kit deck clean)
      - 639,298
      - ``l5_lane_signoff.rst``
+   * - T4
+     - fddca3d to bb0ce86
+     - top
+     - global route, not converged
+     - -0.075 (after the tree)
+     - -0.095
+     - +0.046 fast (after the tree)
+     - 353
+     - not run
+     - 907,400
+     - ``t4_top_global_route.rst``
 
