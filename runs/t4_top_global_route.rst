@@ -97,6 +97,13 @@ SPEF, so an estimate (``make flat-timing-interim``):
      - -0.421 / -202.7
      - 2,124
 
+The idle-power check on the same netlists (``make power-interim``, gate-level
+activity, typical corner, placement parasitics for the top, an estimate)
+gives 28.5 mW idle against 200.3 mW sustained, 14.2% against the 15% bound.
+Each lane root gate is closed for all of the idle window and open for all of
+the sustained one. With every ``clk_en`` forced high the idle figure is
+52.4% and the check fails, as it must.
+
 The hold misses lie mostly at the top's memory inputs, which the flow has
 not yet repaired for hold against routed parasitics. Lane outputs into top
 registers miss hold by 0.052 ns (slow) and 0.076 ns (fast). In shift mode,
