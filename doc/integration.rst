@@ -93,3 +93,37 @@ In scan shift, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
 25 MHz. Every clock gate is forced open and both reset synchronizers are
 bypassed, so the resets are controlled from the pins. The twelve chains are
 split by clock domain and by lane, as the port table shows.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels into ``build/handoff``, one
+folder for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - the final layout
+   * - ``NAME.lef``
+     - the abstract, with the supply pins on the level's top supply layer
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - timing views, each written in a session with its corner alone and its
+       corner's extracted parasitics
+   * - ``NAME.v``
+     - the netlist with its antenna diodes, without fill cells
+   * - ``NAME_CORNER.spef``
+     - the parasitics extracted by sign-off at each corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_common.tcl``
+     - the constraints of both modes, which source the common file from
+       ``constraints/``
+   * - ``NAME_ports.csv``
+     - every port with its edge, position along the edge, layer and its
+       budgets, in ns from the mean clock arrival at the level's registers
+
+The lane's port budgets are those of its functional constraints: 2.0 ns for
+``ref_*``, 4.0 ns for the other data ports and ``rst_n``, 1.0 ns for
+``clk_en``, and half the period for the scan ports. Its pins are all on its
+south edge, in the order that the CSV file gives.

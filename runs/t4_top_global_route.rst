@@ -111,6 +111,13 @@ registers miss hold by 0.052 ns (slow) and 0.076 ns (fast). In shift mode,
 fabric-to-core crossing into its synchronizer is bounded at 8.333 ns, so the
 shift constraints need their own bound there.
 
+One more try spread the north request and writeback pins from the corridors
+over the inner 700 um of each north lane, where TopMetal1 is free between the
+lanes' straps. It was worse: the first 15 rounds did not converge (4,614
+over at round 10), the second pass still had 968 at round 10 against the
+353 above, and functional setup after the tree fell to -0.452 ns with the
+changed placement. It was stopped and the pins went back to the corridors.
+
 Next: move the north-edge interface's wires off the lanes (a wider north
 channel, or the lanes' corridors on Metal5 as well as TopMetal1), take the
 antenna repair to detailed routing, and spread the spine's west end.
