@@ -21,6 +21,7 @@ include tests/power/rules.mk
 include scripts/flat_timing/rules.mk
 include scripts/clock_tree/rules.mk
 include scripts/utilization/rules.mk
+include scripts/routing/rules.mk
 
 # Reference model
 model-test:

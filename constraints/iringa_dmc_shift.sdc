@@ -9,6 +9,12 @@ create_clock -name hclk -period 40.0 [get_ports hclk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is static through the whole shift.
 set_case_analysis 1 [get_ports test_mode]
+# The fabric holds hresetn high through the whole shift, as it holds scan_en
+# and test_mode. Timed, its 10 ns shift budget alone exceeds the 8.333 ns bound
+# on its one path into the core domain, the data input of the synchronizer
+# u_crossing/u_core/u_host_reset_sync, whose flip-flops take their scan input
+# during the shift. In the functional mode hresetn stays free and fully timed.
+set_case_analysis 1 [get_ports hresetn]
 
 source constraints/iringa_dmc_common.tcl
 

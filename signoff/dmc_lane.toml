@@ -3,10 +3,14 @@ include = "signoff/dmc_lane.limits.toml"
 design = "designs/dmc_lane.json"
 patience = 3
 
+# The flow's results; an ECO run names its own
+[vars]
+results = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base"
+
 [files]
 synth = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/1_2_yosys.v"
-odb = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.odb"
-gds = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Kit memories
 [[macro]]

@@ -89,3 +89,6 @@ set band [expr {$residual_bottom - $spine_bottom}]
 puts [format "Bands %.2f um tall, west end %.2f um, east end %.2f um" [ord::dbu_to_microns $band] \
   [ord::dbu_to_microns [expr {[lindex $columns 0] - $core_left}]] \
   [ord::dbu_to_microns [expr {$core_right - [lindex $columns 2] - $sram_width}]]]
+
+# Put the macros' obstructions that their routing copies leave out back as the top's own
+source $::env(COMMON_FLOW)/macro_obstructions.tcl

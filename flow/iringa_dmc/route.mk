@@ -10,6 +10,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
 # output drives.
 export ANTENNA_BLOCKS = dmc_lane
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# The antenna repair at global route inserted 244 jumpers and 230 diodes in
+# run T4, and its incremental reroute had not ended after 45 minutes. The
+# repair is left to the rounds after detailed routing, three at most, each of
+# which reroutes only the nets that it changed.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# The lanes' layout joins the top's GDS beside the SRAMs'.
+export ADDITIONAL_GDS := $(ADDITIONAL_GDS) $(PROJECT_DIR)/build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.gds
 
 # Design rule margins
 # Routed wires came out longer than the placement estimates in the lane, so
@@ -21,17 +30,8 @@ export CAP_MARGIN = 20
 # placed after routing they break Metal1 rules.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Global routing with overflow left for the detailed router
-# With the lanes' final views the spine still overflowed by about 150 gcells
-# after three rounds of rerouting: horizontal layers west of the memories at
-# the south lanes' pin row, and upward into the north channel's mouth. The
-# floorplan has no room for more tracks there, so the detailed router is
-# left to resolve it, and the overflow is reported with the run.
+# Global routing
+# The overflow, if any, is left to the detailed router and reported with the
+# run. Once the lanes' and the SRAMs' obstructions no longer closed the layer
+# above them, 13 gcells were left over (run T5), against 353 before (T4).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# No repair at global route
-# With that overflow the incremental reroute after the first repair ran for
-# over 30 minutes without end. Timing was within 0.08 ns after the clock
-# tree, so the top goes to detailed routing unrepaired and is mended by ECO
-# on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1

@@ -6,15 +6,17 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/iringa_dmc/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_CONFIG := flow/iringa_dmc/config.mk
 TOP_LANE_VIEWS ?= $(CURDIR)/build/lane/views
+TOP_ROUTING_VIEWS := $(CURDIR)/$(TOP_BUILD)/routing_views
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-  LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8
+  LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
 TOP_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/route.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-  LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8
+  LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
 TOP_CTS_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/cts.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-  LANE_VIEWS=$(TOP_LANE_VIEWS) NUM_CORES=8
+  LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
 
 # Stage inputs
 TOP_RTL = $(shell python3 -c "import glob, json; \
@@ -25,14 +27,16 @@ TOP_VIEWS = $(wildcard $(TOP_LANE_VIEWS)/dmc_lane*)
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) flow/common/synth.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/post_floorplan.tcl flow/iringa_dmc/macros.tcl \
   flow/iringa_dmc/pins.tcl flow/iringa_dmc/rows.tcl flow/iringa_dmc/pdn.tcl flow/iringa_dmc/trim_grid.tcl flow/common/scan_replace.tcl \
-  flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
+  flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl \
+  flow/common/routing_view.py flow/common/macro_obstructions.tcl
 TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iringa_dmc/post_global_place.tcl \
   flow/iringa_dmc/post_detail_place.tcl flow/common/scan_stitch.tcl flow/common/tie_share.tcl
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/pre_cts.tcl \
   flow/iringa_dmc/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl
-TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
+  $(wildcard build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.gds)
 
 # Content stamps
 # A stamp's date moves only when the hash of its stage's inputs changes, so a
@@ -48,6 +52,10 @@ $(TOP_STAMPS)/%.sha: top-stamp-force
 .PHONY: top-views
 top-views:
 	@test -f $(TOP_LANE_VIEWS)/dmc_lane.lef || $(MAKE) lane-abstract
+	@mkdir -p $(TOP_ROUTING_VIEWS)
+	@python3 flow/common/routing_view.py $(TOP_LANE_VIEWS)/dmc_lane.lef $(TOP_ROUTING_VIEWS)/dmc_lane.lef.new Metal5
+	@python3 flow/common/routing_view.py $(SRAM_LEF) $(TOP_ROUTING_VIEWS)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef.new Metal4
+	@for f in $(TOP_ROUTING_VIEWS)/*.lef.new; do cmp -s $$f $${f%.new} && rm $$f || mv $$f $${f%.new}; done
 
 # Stages
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha | top-views
