@@ -11,6 +11,7 @@ all: views
 
 # Flow rules of each level
 include flow/dmc_lane/rules.mk
+include flow/dmc_lane/eco.mk
 include flow/iringa_dmc/rules.mk
 include flow/handoff.mk
 
@@ -45,13 +46,13 @@ test:
 .PHONY: lane-signoff top-signoff own-checks
 signoff: lane-signoff top-signoff own-checks
 
-lane-signoff: lane-abstract
+lane-signoff: lane-eco-views
 	$(SIGNOFF) run signoff/dmc_lane.toml
 
 top-signoff: top-final lane-signoff
 	$(SIGNOFF) run signoff/iringa_dmc.toml
 
-own-checks: top-final lane-abstract
+own-checks: top-final lane-eco-views
 	$(MAKE) scan latency power flat-timing clock-tree-report utilization
 
 clean:

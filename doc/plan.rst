@@ -453,6 +453,23 @@ cross from the north pins to the port register at the channel's spine end.
 The top routes signals through TopMetal1 and carries its grid on TopMetal1
 and TopMetal2. It joins each lane's TopMetal1 supply pins from TopMetal2.
 
+OpenROAD's global router counts a macro's obstruction on one layer against
+the layer above it as well. With the lane's abstract as written, TopMetal1
+over the lanes kept a third of its tracks and the corridors almost none, and
+the global route of run T4 overflowed by 353 gcells for that reason. The top
+therefore reads the lane from a routing copy of its LEF without the Metal5
+obstructions, and places exactly those shapes under each lane as routing
+obstructions of its own, which the router counts on their layer only. What
+the detailed router avoids is unchanged. ``make routing-probe`` shows the
+effect on 40 nets across a lane: 103,026 TopMetal1 resources against 33,141,
+and 49,788 um of wire against 106,984.
+
+The same treatment of the SRAMs' Metal4 obstructions gave Metal5 over them a
+fifth more resources, but the router then also counted Metal4 tracks between
+the SRAMs' supply pins, which are too narrow to use. Detailed routing over
+the residual buffer's first SRAM stalled near 500 shorts (run T5), so the
+SRAMs keep their own LEF.
+
 Power
 -----
 

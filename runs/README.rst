@@ -153,4 +153,26 @@ routed result.
      - not run
      - 907,400
      - ``t4_top_global_route.rst``
-
+   * - T5
+     - 6cac847
+     - top
+     - global route with routing copies of the lane's and SRAM's LEF; detailed
+       route not converged
+     - -0.262 (after the tree)
+     - -
+     - repair left violations
+     - 13
+     - about 400 router violations, stopped
+     - not measured
+     - ``t5_top_routing_views.rst``
+   * - L6
+     - this commit
+     - lane
+     - ECO round, GDS, sign-off PASS (28 pass)
+     - +0.048
+     - 0.000
+     - +0.002 fast
+     - 0
+     - 0 (kit deck clean)
+     - 639,300
+     - ``l6_lane_eco.rst``

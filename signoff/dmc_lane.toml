@@ -3,9 +3,9 @@ include = "signoff/dmc_lane.limits.toml"
 design = "designs/dmc_lane.json"
 patience = 3
 
-# The flow's results; an ECO run names its own
+# The lane after its ECO round; the flow's own results are in build/lane
 [vars]
-results = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base"
+results = "build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco"
 
 [files]
 synth = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/1_2_yosys.v"

@@ -3,14 +3,15 @@ include = "signoff/iringa_dmc.limits.toml"
 design = "designs/iringa_dmc.json"
 patience = 4
 
-# The lane's views; the landing test takes its early views
+# The lane's views after its ECO round, of which the landing test takes the early ones, and the flow's results
 [vars]
-lane_views = "build/lane/views"
+lane_views = "build/lane_eco/views"
+results = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base"
 
 [files]
 synth = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/1_2_yosys.v"
-odb = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/6_final.odb"
-gds = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Kit memories, the lanes' included
 [[macro]]
@@ -26,7 +27,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "dmc_lane"
 lef = "$lane_views/dmc_lane.lef"
-gds = "build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.gds"
+gds = "build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds"
 lib = { slow = "$lane_views/dmc_lane_slow.lib", typical = "$lane_views/dmc_lane_typ.lib", fast = "$lane_views/dmc_lane_fast.lib" }
 
 # Modes
@@ -50,3 +51,39 @@ reason = "scan flip-flops are swapped in and stitched after synthesis"
 patch = "tests/faults/wb_last_unreset.patch"
 command = "make fourstate"
 says = "FOURSTATE FAIL"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.u_host.request", "u_crossing.u_core.acknowledge"]
+reason = "request and acknowledge of the register handshake, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_release.g_bit[*].u_meta", "u_core_reset_sync.u_release.g_bit[*].u_stable"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_release.g_bit[0].u_stable"]
+modes = ["func"]
+reason = "the core reset enters the fabric domain only through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_crossing.u_core.u_host_reset_sync.g_bit[*].u_meta"]
+modes = ["func"]
+reason = "the fabric reset enters the core domain only through a two-stage synchronizer, whose output holds off register accesses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.u_host.request_data", "u_crossing.u_host.request_register", "u_crossing.u_host.request_write", "u_ahb_slave.table_low", "u_ahb_slave.table_select"]
+reason = "the fabric side holds the access's register, data and table word from the request until the acknowledge returns, and the core side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.u_core.acknowledge_data"]
+reason = "the core side holds the read data from the acknowledge until the request falls, and the fabric side takes it only on the synchronized acknowledge"

@@ -89,7 +89,7 @@ $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sha $(LANE_STAMPS)/place.done
 LANE_EXTRACT := $(LANE_BUILD)/extract
 $(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/final.done
 	@echo "lane: views"
-	$(SIGNOFF) run signoff/dmc_lane.toml --only parasitics --out $(LANE_EXTRACT)
+	$(SIGNOFF) run signoff/dmc_lane.toml -D results=$(LANE_RESULTS) --only parasitics --out $(LANE_EXTRACT)
 	for corner in slow typ fast; do \
 	  spef=$$(ls $(LANE_EXTRACT)/parasitics/$${corner}_*.spef 2>/dev/null); \
 	  test -f "$$spef" || { echo "lane: no $$corner parasitics"; exit 1; }; \

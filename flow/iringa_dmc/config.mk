@@ -21,17 +21,18 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/iringa_dmc_func.sdc
 export TIMING_SDC = $(SDC_FILE)
 
 # Memories and hardened lanes
-# The flow reads the lane and the SRAM from routing copies of their LEF,
-# written by flow/common/routing_view.py into ROUTING_VIEWS, without the
-# lane's Metal5 and the SRAM's Metal4 obstructions; the floorplan hook
-# flow/common/macro_obstructions.tcl puts those shapes back as the top's own
-# routing obstructions. OpenROAD's global router takes a macro's obstruction
-# as closing the layer above it as well, which left TopMetal1 over the lanes,
-# corridors included, and Metal5 over the SRAMs almost without tracks (run
-# T4, and scripts/routing/layer_above_probe.tcl).
+# The flow reads the lane from a routing copy of its LEF, written by
+# flow/common/routing_view.py into ROUTING_VIEWS without the lane's Metal5
+# obstructions, and the floorplan hook flow/common/macro_obstructions.tcl
+# puts those shapes back as the top's own routing obstructions. OpenROAD's
+# global router takes a macro's obstruction as closing the layer above it as
+# well, which left TopMetal1 over the lanes, corridors included, almost
+# without tracks (run T4, and make routing-probe). The SRAMs keep their own
+# LEF: over them the router then counted Metal4 tracks between the supply
+# pins that the detailed router could not use (run T5).
 ROUTING_VIEWS ?= $(PROJECT_DIR)/build/top/routing_views
-export ADDITIONAL_LEFS = $(ROUTING_VIEWS)/$(SRAM).lef $(ROUTING_VIEWS)/dmc_lane.lef
-export MACRO_OBSTRUCTIONS = dmc_lane Metal5 $(LANE_VIEWS)/dmc_lane.lef $(SRAM) Metal4 $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(ROUTING_VIEWS)/dmc_lane.lef
+export MACRO_OBSTRUCTIONS = dmc_lane Metal5 $(LANE_VIEWS)/dmc_lane.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/dmc_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/dmc_lane_fast.lib

@@ -17,8 +17,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# The lanes' layout joins the top's GDS beside the SRAMs'.
-export ADDITIONAL_GDS := $(ADDITIONAL_GDS) $(PROJECT_DIR)/build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.gds
+# The lanes' layout after their ECO round joins the top's GDS beside the SRAMs'.
+export ADDITIONAL_GDS := $(ADDITIONAL_GDS) $(PROJECT_DIR)/build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds
 
 # Design rule margins
 # Routed wires came out longer than the placement estimates in the lane, so

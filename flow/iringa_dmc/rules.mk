@@ -7,7 +7,6 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_CONFIG := flow/iringa_dmc/config.mk
 TOP_LANE_VIEWS ?= $(CURDIR)/build/lane/views
 TOP_ROUTING_VIEWS := $(CURDIR)/$(TOP_BUILD)/routing_views
-SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
@@ -36,7 +35,7 @@ TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk fl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
-  $(wildcard build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.gds)
+  $(wildcard build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds)
 
 # Content stamps
 # A stamp's date moves only when the hash of its stage's inputs changes, so a
@@ -54,7 +53,6 @@ top-views:
 	@test -f $(TOP_LANE_VIEWS)/dmc_lane.lef || $(MAKE) lane-abstract
 	@mkdir -p $(TOP_ROUTING_VIEWS)
 	@python3 flow/common/routing_view.py $(TOP_LANE_VIEWS)/dmc_lane.lef $(TOP_ROUTING_VIEWS)/dmc_lane.lef.new Metal5
-	@python3 flow/common/routing_view.py $(SRAM_LEF) $(TOP_ROUTING_VIEWS)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef.new Metal4
 	@for f in $(TOP_ROUTING_VIEWS)/*.lef.new; do cmp -s $$f $${f%.new} && rm $$f || mv $$f $${f%.new}; done
 
 # Stages
