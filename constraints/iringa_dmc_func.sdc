@@ -72,5 +72,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Core reset
-# The pin carries no budget of its own, since its set_max_delay bounds every path from it; the zero delay only gives it a clock.
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+# The pin carries no budget of its own, since its set_max_delay bounds every path from it. Its zero delay
+# counts from the clock's ideal edge, not from the registers' mean arrival, so that the bound covers the
+# reset network itself and not the clock tree's insertion delay as well.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]

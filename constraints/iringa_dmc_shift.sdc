@@ -15,6 +15,9 @@ set_case_analysis 1 [get_ports test_mode]
 # u_crossing/u_core/u_host_reset_sync, whose flip-flops take their scan input
 # during the shift. In the functional mode hresetn stays free and fully timed.
 set_case_analysis 1 [get_ports hresetn]
+# The tester holds core_rst_n high as well. Test mode hands it straight to every register's reset pin,
+# where its shift budget alone would exceed the 8.333 ns bound on its paths.
+set_case_analysis 1 [get_ports core_rst_n]
 
 source constraints/iringa_dmc_common.tcl
 
@@ -40,5 +43,5 @@ set_output_delay {*}$fabric -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
 # Core reset
-# The pin carries no budget of its own, since its set_max_delay bounds every path from it; the zero delay only gives it a clock.
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core -max 10.0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]

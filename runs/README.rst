@@ -166,7 +166,7 @@ routed result.
      - not measured
      - ``t5_top_routing_views.rst``
    * - L6
-     - this commit
+     - 3e7c3f6
      - lane
      - ECO round, GDS, sign-off PASS (28 pass)
      - +0.048

@@ -33,7 +33,7 @@ TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iring
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/pre_cts.tcl \
   flow/iringa_dmc/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
-  flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl
+  flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl flow/iringa_dmc/route_fix.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   $(wildcard build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds)
 
@@ -81,8 +81,11 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/cts.done
 	$(TOP_ROUTE_ORFS) do-5_1_grt
 	touch $@
 
+# The repair reroutes the nets of the router's last violations with the lanes
+# closed below TopMetal1.
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iringa_dmc/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
 	$(TOP_ROUTE_ORFS) elapsed
 	touch $@
 
