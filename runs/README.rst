@@ -176,3 +176,14 @@ routed result.
      - 0 (kit deck clean)
      - 639,300
      - ``l6_lane_eco.rst``
+   * - T6
+     - 3e7c3f6 to this commit
+     - top
+     - routed (20 rounds), GDS, sign-off run (DRC not finished)
+     - -0.839
+     - -14.87
+     - -0.043 fast
+     - 151
+     - 32 router violations (28 Metal4 shorts)
+     - not measured
+     - ``t6_top_routed.rst``

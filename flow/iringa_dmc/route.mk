@@ -15,7 +15,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # repair is left to the rounds after detailed routing, three at most, each of
 # which reroutes only the nets that it changed.
 export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Detailed routing in 20 rounds
+# From round 20 on, 18 to 32 violations stayed where top wires ran through
+# gaps between the lanes' own shapes near their port edge (run T6). The
+# repair round after detailed routing (route_fix.tcl) reroutes those nets
+# with the lanes closed below TopMetal1 and then repairs antennas, since an
+# antenna repair inside the stage reran all rounds against the same shorts.
+export DETAILED_ROUTE_END_ITERATION = 20
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The lanes' layout after their ECO round joins the top's GDS beside the SRAMs'.
 export ADDITIONAL_GDS := $(ADDITIONAL_GDS) $(PROJECT_DIR)/build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds

@@ -25,35 +25,9 @@ close $in
 set names [lsort -unique $names]
 puts "Route repair: [llength $names] nets in the router's last violations"
 
-# Close Metal2 to Metal5 over the lanes
-# Lanes use these layers throughout, and the top crosses them on TopMetal1.
-# Wires that the global router sent through gaps between a lane's own shapes
-# near its port edge could not be placed there, so the repair closes the
-# lanes to the top on these layers, except a strip along the port edge where
-# the pins are reached.
-set strip [ord::microns_to_dbu 1.5]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "dmc_lane"} continue
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  # The ports face the spine: the north lanes' south edge, the south lanes' north edge
-  if {[$inst getOrient] in {R0 MY}} {
-    set y0 [expr {$y0 + $strip}]
-  } else {
-    set y1 [expr {$y1 - $strip}]
-  }
-  foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
-  }
-  puts "Route repair: [$inst getName] closed below TopMetal1"
-}
-
 # Reroute the nets with the layer settings of global routing
-# The clock nets' wider rule left no room beside the neighbouring pins at the
-# south edge, so a clock net among them loses the rule.
+source $::env(TOP_FLOW)/close_lanes.tcl
+plain_clock_pins
 remove_fillers
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.50
@@ -61,6 +35,7 @@ set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 set_global_routing_layer_adjustment TopMetal1 0.10
+close_lanes
 global_route -start_incremental
 set rerouted 0
 foreach name $names {
@@ -71,10 +46,6 @@ foreach name $names {
   }
   if {$net eq "NULL"} {
     utl::error FLW 41 "Net $name of the report is not in the database."
-  }
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    puts "Route repair: $name routed without its rule"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -89,6 +60,12 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -verbose 1 {*}$arguments
+
+# Repair antennas, two rounds at most
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -verbose 1 {*}$arguments
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_fix_antennas.log
 
 # Fill and connect supplies

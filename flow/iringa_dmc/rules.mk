@@ -33,7 +33,7 @@ TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iring
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/pre_cts.tcl \
   flow/iringa_dmc/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
-  flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl flow/iringa_dmc/route_fix.tcl
+  flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   $(wildcard build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds)
 
@@ -81,11 +81,8 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/cts.done
 	$(TOP_ROUTE_ORFS) do-5_1_grt
 	touch $@
 
-# The repair reroutes the nets of the router's last violations with the lanes
-# closed below TopMetal1.
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iringa_dmc/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
 	$(TOP_ROUTE_ORFS) elapsed
 	touch $@
 
@@ -123,6 +120,14 @@ $(TOP_STAMPS)/check.done: $(TOP_STAMPS)/place.done flow/iringa_dmc/targets.json 
 	grep -q "^FAIL macro orientations: u_lane1 of dmc_lane is MY, expected R0" $(TOP_REPORTS)/wrong_lane_orientation.txt
 	@echo "top: check passed, and failed on the bad input"
 	touch $@
+
+# Repair round on the routed top, not yet part of the flow
+# It reroutes the nets of the router's last violations with the lanes closed
+# below TopMetal1 for the global router, then repairs antennas. In run T6 it
+# rerouted 11 nets and was left at 20 violations, so it was stopped.
+.PHONY: top-route-fix
+top-route-fix: $(TOP_STAMPS)/route.done
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iringa_dmc/route_fix.tcl RUN_LOG_NAME_STEM=5_4_route_fix
 
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final
 top-synth: $(TOP_STAMPS)/synth.done

@@ -2,7 +2,7 @@
 
 UTILIZATION_DIR ?= build/utilization
 UTILIZATION_TOP_ODB ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/6_final.odb
-UTILIZATION_LANE_ODB ?= build/lane/orfs/results/ihp-sg13g2/dmc_lane/base/6_final.odb
+UTILIZATION_LANE_ODB ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.odb
 UTILIZATION_OPENROAD := openroad -threads 1 -no_init -no_splash -exit
 
 .PHONY: utilization-force

@@ -5,8 +5,8 @@ POWER_LANE_RESULTS := build/lane/orfs/results/ihp-sg13g2/dmc_lane/base
 POWER_TOP_RESULTS := build/top/orfs/results/ihp-sg13g2/iringa_dmc/base
 
 # Netlists and parasitics of both levels
-POWER_LANE_NETLIST ?= $(POWER_LANE_RESULTS)/6_final.v
-POWER_LANE_SPEF ?= $(POWER_LANE_RESULTS)/6_final.spef
+POWER_LANE_NETLIST ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.v
+POWER_LANE_SPEF ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.spef
 POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
 POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef
 POWER_BOUND ?= 0.15
@@ -150,7 +150,7 @@ power: power-forced-enable $(POWER_INPUTS) $(POWER_BUILD)/gate/idle.power
 # database, with parasitics estimated from placement.
 POWER_LANE_ODB ?= $(lastword $(wildcard $(POWER_LANE_RESULTS)/3_place.odb $(POWER_LANE_RESULTS)/4_cts.odb))
 POWER_TOP_ODB ?= $(lastword $(wildcard $(POWER_TOP_RESULTS)/3_place.odb $(POWER_TOP_RESULTS)/4_cts.odb))
-POWER_LANE_FINAL := $(and $(wildcard $(POWER_LANE_RESULTS)/6_final.v),$(wildcard $(POWER_LANE_RESULTS)/6_final.spef))
+POWER_LANE_FINAL := $(and $(wildcard $(POWER_LANE_NETLIST)),$(wildcard $(POWER_LANE_SPEF)))
 POWER_TOP_FINAL := $(and $(wildcard $(POWER_TOP_RESULTS)/6_final.v),$(wildcard $(POWER_TOP_RESULTS)/6_final.spef))
 
 $(POWER_BUILD)/interim/dmc_lane.v: $(POWER_LANE_ODB) tests/power/interim.tcl
