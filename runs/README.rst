@@ -177,7 +177,7 @@ routed result.
      - 639,300
      - ``l6_lane_eco.rst``
    * - T6
-     - 3e7c3f6 to this commit
+     - 3e7c3f6 to 868480e
      - top
      - routed (20 rounds), GDS, sign-off run (DRC not finished)
      - -0.839
