@@ -179,11 +179,11 @@ routed result.
    * - T6
      - 3e7c3f6 to 868480e
      - top
-     - routed (20 rounds), GDS, sign-off run (DRC not finished)
+     - routed (20 rounds), GDS, sign-off FAIL (22 pass, 9 fail)
      - -0.839
      - -14.87
      - -0.043 fast
      - 151
-     - 32 router violations (28 Metal4 shorts)
-     - not measured
+     - 32 router violations (28 Metal4 shorts); kit DRC clean
+     - 927,660
      - ``t6_top_routed.rst``

@@ -17,3 +17,22 @@ dmc_lane,setup_slack_ns,0.048223
 dmc_lane,synth_cells,30648
 dmc_lane,timed_endpoints,20852
 dmc_lane,wire_length_um,2.06595e+06
+iringa_dmc,bench_cmd_ready_after_reset_cycles,4
+iringa_dmc,bench_idle_end_ns,42485.8
+iringa_dmc,bench_idle_start_ns,18486.8
+iringa_dmc,bench_mblocks_per_s,2.925
+iringa_dmc,bench_workload_end_ns,220870
+iringa_dmc,bench_workload_start_ns,37277.7
+iringa_dmc,cell_area_um2,927659
+iringa_dmc,core_area_um2,8.93804e+06
+iringa_dmc,die_area_um2,9.12293e+06
+iringa_dmc,excepted_endpoints,1986
+iringa_dmc,exceptions,12
+iringa_dmc,hold_slack_ns,-0.042665
+iringa_dmc,max_delays_ns,8.333
+iringa_dmc,period_ns,8.333
+iringa_dmc,power_mw,200.801
+iringa_dmc,setup_slack_ns,-0.839119
+iringa_dmc,synth_cells,26837
+iringa_dmc,timed_endpoints,37853
+iringa_dmc,wire_length_um,4.85682e+06

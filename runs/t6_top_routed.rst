@@ -50,8 +50,8 @@ violations and stayed there, so it was stopped and is not part of the flow.
 The layout was filled and streamed to GDS from the 20-round result, with the
 lanes' GDS after their ECO.
 
-The full sign-off run on this layout (``build/signoff/iringa_dmc``) gave, at
-the time of writing, these failures, each listed in ``signoff/pending``:
+The full sign-off run on this layout (``build/signoff/iringa_dmc``) gave
+these failures, each listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,11 @@ the time of writing, these failures, each listed in ``signoff/pending``:
 
 Lock, design, size, bench, placement, grid, crossings, equiv, parasitics,
 corners, coverage, constrained, exceptions, sdc, power, rtl, ir and mutants
-passed. DRC had not finished when the record was written.
+passed, and so did DRC (the kit's decks, 56 minutes). The run ended SIGNOFF
+FAIL with 22 checks passed, and its figures are recorded in
+``runs/signoff.csv`` (power 200.8 mW, cell area 927,660 um2). Its failures
+were judged against the pending list as it stood when the run began, which
+had only a blanket row for the top; the list now has a row for each check.
 
 The SDC was changed after this layout was placed (core reset's input delay
 from the ideal clock edge, both resets held in shift), so the flow's repair
