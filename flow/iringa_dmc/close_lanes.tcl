@@ -1,13 +1,16 @@
 # Lanes closed below TopMetal1
 
-# Take Metal2 to Metal5 over each lane from the global router, except a strip along its port edge
+# Take layers over each lane from the global router, except a strip along its port edge
 # The detailed router could not place wires that the global router sent
-# through gaps between a lane's own shapes near its port edge (run T6). Only
-# the nets that are routed again see this, since it changes the global
-# router's capacity and not the layout's obstructions.
-proc close_lanes {} {
+# through gaps between a lane's own shapes near its port edge (run T6): a
+# wire that the global router took from Metal5 down to a free Metal3 track
+# needs a landing on Metal4, and the lane's Metal4 was solid there. This
+# changes the global router's capacity and not the layout's obstructions.
+# LAYERS names the layers to close, STRIP_UM the open strip along the port
+# edge, where the lane's pins stand on Metal2 and Metal4.
+proc close_lanes {{layers {Metal2 Metal3 Metal4 Metal5}} {strip_um 1.5}} {
   set block [ord::get_db_block]
-  set strip [ord::microns_to_dbu 1.5]
+  set strip [ord::microns_to_dbu $strip_um]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dmc_lane"} continue
     set box [$inst getBBox]
@@ -20,10 +23,10 @@ proc close_lanes {} {
     } else {
       set y1 [expr {$y1 - [ord::dbu_to_microns $strip]}]
     }
-    foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    foreach layer_name $layers {
       set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer_name -adjustment 1.0
     }
-    puts "Lanes: [$inst getName] closed below TopMetal1 for the global router"
+    puts "Lanes: [$inst getName] closed on $layers for the global router beyond $strip_um um of its port edge"
   }
 }
 

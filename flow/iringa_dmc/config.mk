@@ -5,7 +5,7 @@ export TOP_FLOW := $(PROJECT_DIR)/flow/iringa_dmc
 export COMMON_FLOW := $(PROJECT_DIR)/flow/common
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
-LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane_eco/views
 
 # Design
 export PLATFORM = ihp-sg13g2

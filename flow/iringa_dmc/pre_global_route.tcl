@@ -24,5 +24,22 @@ if {[info commands ::project_global_route] eq ""} {
   }
 }
 
+# Buffers at the lanes' long outputs and at bare input ports
+# Placed in front of the pins before the diodes, so that each new buffer gets
+# the diode that a gate driven by a lane gets; block_antennas.tcl legalizes
+# them with the diodes.
+source $::env(TOP_FLOW)/port_buffers.tcl
+buffer_lane_outputs dmc_lane sg13g2_buf_8 150
+buffer_bare_inputs sg13g2_buf_2
+
+# The lanes' Metal2 and Metal3 closed to the global router
+# Beyond a 10 um strip along each lane's port edge, where its pins stand; see
+# close_lanes.tcl. The clock pins' nets lose the tree's wider rule, which has
+# no room between the plain-pitch pins at the south channel's mouth (four
+# spacing violations in run T6).
+source $::env(TOP_FLOW)/close_lanes.tcl
+close_lanes {Metal2 Metal3} 10
+plain_clock_pins
+
 # Diodes at the lanes' pins
 source $::env(COMMON_FLOW)/block_antennas.tcl

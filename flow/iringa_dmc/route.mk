@@ -16,14 +16,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # which reroutes only the nets that it changed.
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed routing in 20 rounds
+# Detailed routing in 20 rounds, then antenna repair
 # From round 20 on, 18 to 32 violations stayed where top wires ran through
-# gaps between the lanes' own shapes near their port edge (run T6). The
-# repair round after detailed routing (route_fix.tcl) reroutes those nets
-# with the lanes closed below TopMetal1 and then repairs antennas, since an
-# antenna repair inside the stage reran all rounds against the same shorts.
+# gaps between the lanes' own shapes near their port edge (run T6), and an
+# antenna repair after that reran all 64 rounds against the same shorts. The
+# lanes' Metal2 and Metal3 are now closed to the global router beyond their
+# port strip (pre_global_route.tcl), which takes away those wires' cause; the
+# rounds stay capped, and up to three rounds of antenna repair follow, each
+# rerouting only the nets that it changed.
 export DETAILED_ROUTE_END_ITERATION = 20
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 
 # The lanes' layout after their ECO round joins the top's GDS beside the SRAMs'.
 export ADDITIONAL_GDS := $(ADDITIONAL_GDS) $(PROJECT_DIR)/build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds

@@ -5,7 +5,7 @@ TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/iringa_dmc/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_CONFIG := flow/iringa_dmc/config.mk
-TOP_LANE_VIEWS ?= $(CURDIR)/build/lane/views
+TOP_LANE_VIEWS ?= $(CURDIR)/build/lane_eco/views
 TOP_ROUTING_VIEWS := $(CURDIR)/$(TOP_BUILD)/routing_views
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
@@ -33,7 +33,8 @@ TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iring
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/pre_cts.tcl \
   flow/iringa_dmc/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
-  flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl
+  flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl flow/iringa_dmc/port_buffers.tcl \
+  flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/pre_detail_route.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   $(wildcard build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds)
 
@@ -47,10 +48,10 @@ $(TOP_STAMPS)/%.sha: top-stamp-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: $* inputs changed"; fi
 
 # Lane views
-# The top reads the lane's abstract; the lane flow writes it.
+# The top reads the lane's abstract after its ECO round; the lane flow writes it.
 .PHONY: top-views
 top-views:
-	@test -f $(TOP_LANE_VIEWS)/dmc_lane.lef || $(MAKE) lane-abstract
+	@test -f $(TOP_LANE_VIEWS)/dmc_lane.lef || $(MAKE) lane-eco-views
 	@mkdir -p $(TOP_ROUTING_VIEWS)
 	@python3 flow/common/routing_view.py $(TOP_LANE_VIEWS)/dmc_lane.lef $(TOP_ROUTING_VIEWS)/dmc_lane.lef.new Metal5
 	@for f in $(TOP_ROUTING_VIEWS)/*.lef.new; do cmp -s $$f $${f%.new} && rm $$f || mv $$f $${f%.new}; done
