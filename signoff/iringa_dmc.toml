@@ -31,6 +31,21 @@ gds = "build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds"
 lib = { slow = "$lane_views/dmc_lane_slow.lib", typical = "$lane_views/dmc_lane_typ.lib", fast = "$lane_views/dmc_lane_fast.lib" }
 
 # Modes
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "the register slave treats every AHB-Lite transfer as a single beat to one register, so the burst type and the protection attributes change nothing that it does"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on NONSEQ and SEQ alike and ignores IDLE and BUSY alike, and htrans[1] alone tells these two pairs apart"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "bits 59 to 29 are reserved in every kind of command beat (picture, macroblock and vector) by the interface specification, Command beats"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/iringa_dmc_func.sdc"]
