@@ -9,17 +9,17 @@ HANDOFF_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 views: handoff-lane handoff-top
 
 # Lane: layout, abstract, timing views, netlist, parasitics, constraints,
-# port budgets and pin order
-handoff-lane: $(LANE_STAMPS)/abstract.done
+# port budgets and pin order, all after its ECO round
+handoff-lane: $(LANE_ECO)/stamps/views.done
 	@mkdir -p $(HANDOFF)/dmc_lane
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/dmc_lane/dmc_lane.gds
-	cp $(LANE_VIEWS)/dmc_lane.lef $(LANE_VIEWS)/dmc_lane_*.lib $(HANDOFF)/dmc_lane/
-	NETLIST_ODB=$(LANE_RESULTS)/6_final.odb NETLIST_FILE=$(HANDOFF)/dmc_lane/dmc_lane.v \
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(HANDOFF)/dmc_lane/dmc_lane.gds
+	cp $(LANE_ECO_VIEWS)/dmc_lane.lef $(LANE_ECO_VIEWS)/dmc_lane_*.lib $(HANDOFF)/dmc_lane/
+	NETLIST_ODB=$(LANE_ECO_RESULTS)/6_final.odb NETLIST_FILE=$(HANDOFF)/dmc_lane/dmc_lane.v \
 	  openroad -no_init -no_splash -exit scripts/flat_timing/write_netlist.tcl
-	for spef in $(LANE_EXTRACT)/parasitics/*.spef; do \
+	for spef in $(LANE_ECO_EXTRACT)/parasitics/*.spef; do \
 	  cp $$spef $(HANDOFF)/dmc_lane/dmc_lane_$$(basename $$spef); done
 	cp constraints/dmc_lane_func.sdc constraints/dmc_lane_shift.sdc constraints/dmc_lane_common.tcl $(HANDOFF)/dmc_lane/
-	PORTS_ODB=$(LANE_RESULTS)/6_final.odb PORTS_LIBS="$(HANDOFF_LIBS)" PORTS_SDC=constraints/dmc_lane_func.sdc \
+	PORTS_ODB=$(LANE_ECO_RESULTS)/6_final.odb PORTS_LIBS="$(HANDOFF_LIBS)" PORTS_SDC=constraints/dmc_lane_func.sdc \
 	  PORTS_CSV=$(HANDOFF)/dmc_lane/dmc_lane_ports.csv PORTS_CLOCKS="core_clk" \
 	  openroad -no_init -no_splash -exit scripts/handoff/partition_ports.tcl
 	@echo "handoff: dmc_lane in $(HANDOFF)/dmc_lane"
