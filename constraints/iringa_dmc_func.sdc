@@ -65,6 +65,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
+  # Hold test_mode at 0 in the flow as well. Set, it hands both resets
+  # straight to every register's reset pin, a path that neither sign-off mode
+  # times, and 1,534 of the 1,596 failing endpoints after run T6's clock tree
+  # were such reset pins, which took the flow's repair away from real paths.
+  set_case_analysis 0 [get_ports test_mode]
   # test_mode is static and has no budget, so bound its paths to the reset and clock-gate pins to one core period.
   set_max_delay 8.333 -ignore_clock_latency -from [get_ports test_mode]
   # A static pin has no hold relation to either clock.

@@ -264,7 +264,9 @@ module dmc_job_scheduler (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         linger[lane] <= 3'd0;
-        lane_clk_en[lane] <= 1'b0;
+        // Run the lane clocks through reset. A two-state simulation that starts the core reset
+        // low sees no falling edge, and with the clocks stopped the lanes kept random state.
+        lane_clk_en[lane] <= 1'b1;
         enable_delay1[lane] <= 1'b0;
         enable_delay2[lane] <= 1'b0;
       end else begin
