@@ -13,6 +13,7 @@ all: views
 include flow/dmc_lane/rules.mk
 include flow/dmc_lane/eco.mk
 include flow/iringa_dmc/rules.mk
+include flow/iringa_dmc/eco.mk
 include flow/handoff.mk
 
 # Own checks on the netlists
@@ -49,10 +50,10 @@ signoff: lane-signoff top-signoff own-checks
 lane-signoff: lane-eco-views
 	$(SIGNOFF) run signoff/dmc_lane.toml
 
-top-signoff: top-final lane-signoff
+top-signoff: top-eco lane-signoff
 	$(SIGNOFF) run signoff/iringa_dmc.toml
 
-own-checks: top-final lane-eco-views
+own-checks: top-eco lane-eco-views
 	$(MAKE) scan latency power flat-timing clock-tree-report utilization
 
 clean:

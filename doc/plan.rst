@@ -487,6 +487,19 @@ The RTL is frozen at commit 08737cf. After it, an RTL change needs a reason
 from a report, a review or a failing test, and coverage is part of the
 landing test.
 
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - a4dbddf
+     - ``lane_clk_en`` resets to 1 in the job scheduler, so the lane clocks
+       run through reset
+     - the top's gate simulation from random start states (seeds 1 and 3)
+       failed the operand-build assertion in lanes 0 and 1, because the
+       lanes left reset with random state (run T6)
+
 The outline follows from the synthesized areas and the utilization targets.
 
 .. list-table::

@@ -24,27 +24,27 @@ handoff-lane: $(LANE_ECO)/stamps/views.done
 	  openroad -no_init -no_splash -exit scripts/handoff/partition_ports.tcl
 	@echo "handoff: dmc_lane in $(HANDOFF)/dmc_lane"
 
-# Top: the same views, from its own extraction
+# Top: the same views after its ECO round, from its own extraction
 TOP_EXTRACT := $(TOP_BUILD)/extract
 TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
-handoff-top: $(TOP_STAMPS)/final.done
+handoff-top: $(TOP_STAMPS)/eco.done
 	@mkdir -p $(HANDOFF)/iringa_dmc
 	$(SIGNOFF) run signoff/iringa_dmc.toml --only parasitics --out $(TOP_EXTRACT)
 	for corner in slow typ fast; do \
 	  spef=$$(ls $(TOP_EXTRACT)/parasitics/$${corner}_*.spef 2>/dev/null); \
 	  test -f "$$spef" || { echo "top: no $$corner parasitics"; exit 1; }; \
-	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views_cts.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNERS="slow typ fast" VIEWS_STEM=6_final VIEWS_DIR=$(CURDIR)/$(TOP_HANDOFF_VIEWS) \
 	    VIEWS_OPEN_LAYER=TopMetal2 VIEWS_SPEF=$(CURDIR)/$$spef || exit 1; \
 	  cp $$spef $(HANDOFF)/iringa_dmc/iringa_dmc_$$(basename $$spef); \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/iringa_dmc/iringa_dmc.gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/iringa_dmc/iringa_dmc.gds
 	cp $(TOP_HANDOFF_VIEWS)/iringa_dmc.lef $(TOP_HANDOFF_VIEWS)/iringa_dmc_*.lib $(HANDOFF)/iringa_dmc/
-	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(HANDOFF)/iringa_dmc/iringa_dmc.v \
+	NETLIST_ODB=$(TOP_ECO_RESULTS)/6_final.odb NETLIST_FILE=$(HANDOFF)/iringa_dmc/iringa_dmc.v \
 	  openroad -no_init -no_splash -exit scripts/flat_timing/write_netlist.tcl
 	cp constraints/iringa_dmc_func.sdc constraints/iringa_dmc_shift.sdc constraints/iringa_dmc_common.tcl \
 	  $(HANDOFF)/iringa_dmc/
-	PORTS_ODB=$(TOP_RESULTS)/6_final.odb PORTS_LIBS="$(HANDOFF_LIBS) $(TOP_LANE_VIEWS)/dmc_lane_slow.lib" \
+	PORTS_ODB=$(TOP_ECO_RESULTS)/6_final.odb PORTS_LIBS="$(HANDOFF_LIBS) $(TOP_LANE_VIEWS)/dmc_lane_slow.lib" \
 	  PORTS_SDC=constraints/iringa_dmc_func.sdc PORTS_CSV=$(HANDOFF)/iringa_dmc/iringa_dmc_ports.csv \
 	  PORTS_CLOCKS="core_clk hclk core_rst_n test_mode" openroad -no_init -no_splash -exit scripts/handoff/partition_ports.tcl
 	@echo "handoff: iringa_dmc in $(HANDOFF)/iringa_dmc"

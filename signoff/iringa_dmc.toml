@@ -6,7 +6,7 @@ patience = 4
 # The lane's views after its ECO round, of which the landing test takes the early ones, and the flow's results
 [vars]
 lane_views = "build/lane_eco/views"
-results = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base"
+results = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco"
 
 [files]
 synth = "build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/1_2_yosys.v"

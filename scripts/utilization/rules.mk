@@ -1,7 +1,7 @@
 # Utilization targets
 
 UTILIZATION_DIR ?= build/utilization
-UTILIZATION_TOP_ODB ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/6_final.odb
+UTILIZATION_TOP_ODB ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco/6_final.odb
 UTILIZATION_LANE_ODB ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.odb
 UTILIZATION_OPENROAD := openroad -threads 1 -no_init -no_splash -exit
 

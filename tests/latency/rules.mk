@@ -1,7 +1,7 @@
 # Fixed latency check
 
 LATENCY_LANE_NETLIST ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.v
-LATENCY_TOP_NETLIST ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/6_final.v
+LATENCY_TOP_NETLIST ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco/6_final.v
 LATENCY_OUT ?= build/latency
 LATENCY_RUN := python3 tests/latency/run_latency.py
 LATENCY_EXTRA_REFERENCE = $(LATENCY_OUT)/extra_reference

@@ -7,8 +7,9 @@ POWER_TOP_RESULTS := build/top/orfs/results/ihp-sg13g2/iringa_dmc/base
 # Netlists and parasitics of both levels
 POWER_LANE_NETLIST ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.v
 POWER_LANE_SPEF ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.spef
-POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
-POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef
+POWER_TOP_FINAL_RESULTS := build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco
+POWER_TOP_NETLIST ?= $(POWER_TOP_FINAL_RESULTS)/6_final.v
+POWER_TOP_SPEF ?= $(POWER_TOP_FINAL_RESULTS)/6_final.spef
 POWER_BOUND ?= 0.15
 
 # Kit views and bench sources
@@ -151,7 +152,7 @@ power: power-forced-enable $(POWER_INPUTS) $(POWER_BUILD)/gate/idle.power
 POWER_LANE_ODB ?= $(lastword $(wildcard $(POWER_LANE_RESULTS)/3_place.odb $(POWER_LANE_RESULTS)/4_cts.odb))
 POWER_TOP_ODB ?= $(lastword $(wildcard $(POWER_TOP_RESULTS)/3_place.odb $(POWER_TOP_RESULTS)/4_cts.odb))
 POWER_LANE_FINAL := $(and $(wildcard $(POWER_LANE_NETLIST)),$(wildcard $(POWER_LANE_SPEF)))
-POWER_TOP_FINAL := $(and $(wildcard $(POWER_TOP_RESULTS)/6_final.v),$(wildcard $(POWER_TOP_RESULTS)/6_final.spef))
+POWER_TOP_FINAL := $(and $(wildcard $(POWER_TOP_NETLIST)),$(wildcard $(POWER_TOP_SPEF)))
 
 $(POWER_BUILD)/interim/dmc_lane.v: $(POWER_LANE_ODB) tests/power/interim.tcl
 	@mkdir -p $(POWER_BUILD)/interim

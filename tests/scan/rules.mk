@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 LANE_NETLIST ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.v
-TOP_NETLIST ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/base/6_final.v
+TOP_NETLIST ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco/6_final.v
 SCAN_BUILD := build/scan
 SCAN_CELLS := $(SCAN_BUILD)/lane/cells.v $(SCAN_BUILD)/lane/sram_stubs.v
 
