@@ -470,6 +470,26 @@ the SRAMs' supply pins, which are too narrow to use. Detailed routing over
 the residual buffer's first SRAM stalled near 500 shorts (run T5), so the
 SRAMs keep their own LEF.
 
+The global router also takes vias as free. A top wire could therefore drop
+from Metal5 to a free Metal3 track inside a lane through a stretch where the
+lane's Metal4 is solid, and run T6 kept 28 such shorts. The lanes' Metal2
+and Metal3 are closed to the global router beyond a 10 um strip along their
+port edge, where their pins stand on Metal2 and Metal4. Over the lanes, top
+wires then run on Metal4, Metal5 and TopMetal1.
+
+Because the routing copy leaves the lane's Metal5 obstructions out, the
+layout's lane master differs from the lane's LEF on Metal5, which sign-off's
+macro comparison reports. The shapes themselves stand in the layout as the
+top's obstructions.
+
+The last repairs are made on the routed database by an ECO stage
+(``make top-eco``). It reads sign-off's parasitics of the routed top at all
+three corners, moves registers that the tree builder left on branch nets to
+a leaf, repairs slew, setup and hold, legalizes only new and resized cells,
+and reroutes each changed net and the nets of the route stage's last
+violations. Nets that it changes are timed without wires until they are
+routed, so its slack is optimistic on them (run T8).
+
 Power
 -----
 

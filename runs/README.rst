@@ -187,3 +187,27 @@ routed result.
      - 32 router violations (28 Metal4 shorts); kit DRC clean
      - 927,660
      - ``t6_top_routed.rst``
+   * - T7
+     - 4bf8657
+     - top
+     - global route with the lanes' Metal2 and Metal3 closed; stopped in
+       detailed route for T8
+     - -0.274 (repair at global route, on reset pins)
+     - -314.6
+     - -0.563 (scan enable)
+     - 220
+     - 6,019 after round 1, stopped
+     - not measured
+     - ``t7_top_lane_closure.rst``
+   * - T8
+     - a4dbddf, ECO be3530e
+     - top
+     - routed (20 rounds, three antenna rounds), ECO round, GDS, sign-off
+       FAIL (21 pass)
+     - -1.073
+     - -2.583
+     - -0.047 fast
+     - 306
+     - 9 router violations on two nets; kit DRC 2
+     - 940,830
+     - ``t8_top_eco.rst``

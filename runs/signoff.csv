@@ -12,7 +12,7 @@ dmc_lane,excepted_endpoints,0
 dmc_lane,exceptions,4
 dmc_lane,hold_slack_ns,0.001667
 dmc_lane,period_ns,8.333
-dmc_lane,power_mw,41.5087
+dmc_lane,power_mw,41.5184
 dmc_lane,setup_slack_ns,0.048223
 dmc_lane,synth_cells,30648
 dmc_lane,timed_endpoints,20852
@@ -23,16 +23,16 @@ iringa_dmc,bench_idle_start_ns,18486.8
 iringa_dmc,bench_mblocks_per_s,2.925
 iringa_dmc,bench_workload_end_ns,220870
 iringa_dmc,bench_workload_start_ns,37277.7
-iringa_dmc,cell_area_um2,927659
+iringa_dmc,cell_area_um2,940832
 iringa_dmc,core_area_um2,8.93804e+06
 iringa_dmc,die_area_um2,9.12293e+06
-iringa_dmc,excepted_endpoints,1986
+iringa_dmc,excepted_endpoints,1990
 iringa_dmc,exceptions,12
-iringa_dmc,hold_slack_ns,-0.042665
+iringa_dmc,hold_slack_ns,-0.047122
 iringa_dmc,max_delays_ns,8.333
 iringa_dmc,period_ns,8.333
-iringa_dmc,power_mw,200.801
-iringa_dmc,setup_slack_ns,-0.839119
-iringa_dmc,synth_cells,26837
-iringa_dmc,timed_endpoints,37853
-iringa_dmc,wire_length_um,4.85682e+06
+iringa_dmc,power_mw,201.34
+iringa_dmc,setup_slack_ns,-1.07319
+iringa_dmc,synth_cells,26851
+iringa_dmc,timed_endpoints,37855
+iringa_dmc,wire_length_um,4.81273e+06
