@@ -199,6 +199,17 @@ routed result.
      - 6,019 after round 1, stopped
      - not measured
      - ``t7_top_lane_closure.rst``
+   * - L7
+     - 485aae9
+     - lane
+     - sign-off of L6's layout again after the top's RTL change, PASS (28 pass)
+     - +0.048
+     - 0.000
+     - +0.002 fast
+     - 0
+     - 0 (kit deck clean)
+     - 639,300
+     - ``t8_top_eco.rst``
    * - T8
      - a4dbddf, ECO be3530e
      - top

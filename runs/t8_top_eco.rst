@@ -121,7 +121,10 @@ constrained, exceptions, goals and faults passed.
 The run was judged against the pending list from before it, so antenna and
 gatesim failed for having a pending row with nothing under it, and levels
 failed because the lane's sign-off report predates the RTL change. The rows
-were removed and the lane's sign-off was run again (run L7).
+were removed and the lane's sign-off was run again on its unchanged layout
+(run L7, SIGNOFF PASS with 28 checks). A run of those three checks alone
+(``--only levels,antenna,gatesim``) then passed all three; its ``--record``
+ended in an error only because these checks give no figure to record.
 
 Three causes remain, each now in ``signoff/pending``:
 
