@@ -11,10 +11,28 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limit
+# The top holds every net to 1 ns (a clock gate's enable setup grows with the
+# slew at its pin), and the lane's nets are part of the same paths.
+set_max_transition 1.0 [current_design]
+
 # Port drivers and loads
 # Views of the block leave the drivers out: write_timing_model would add the
 # clock port's driver to every arc of the model.
+# The clock arrives from the top's tree with the slew of a leaf of it: at
+# most 150 ps at typical by the clock slew limit, 250 ps taken at the slow
+# corner.
+# Outputs carry the loads that they see in the top: the wire to the top's
+# port buffer or first register in the band, up to about 180 fF on the
+# longest in run T8, so every output is sized for 180 fF.
 if {![info exists ::env(SDC_FOR_VIEWS)]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set driven {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "core_clk"} {
+      lappend driven $port
+    }
+  }
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven
+  set_input_transition 0.25 [get_ports core_clk]
 }
-set_load 0.020 [all_outputs]
+set_load 0.180 [all_outputs]

@@ -51,10 +51,12 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
 # Port budgets of the partition, derived in the lane constraints
+# The outputs' load is the largest that a lane output sees in the top (about
+# 180 fF in run T8), as in the lane constraints.
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
-load_ff = 20.0
+load_ff = 180.0
 
 [[timing.port]]
 name = ["ref_*"]

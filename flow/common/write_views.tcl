@@ -27,6 +27,21 @@ if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# Record the mean clock arrival at the registers
+# The timing model folds the block's insertion delay into its arcs, while
+# the level above pads its own registers to meet the block's registers, so
+# it reads the mean from this file.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  file mkdir $::env(VIEWS_DIR)
+  foreach clock [get_clocks *] {
+    set insertion [mean_clock_arrival [get_full_name $clock]]
+    set out [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.insertion w]
+    puts $out [format %.4f $insertion]
+    close $out
+    puts [format "Views: mean arrival of %s at the registers %.3f ns" [get_full_name $clock] $insertion]
+  }
+}
+
 # Timing model and abstract LEF
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \

@@ -56,7 +56,11 @@ export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export TAPCELL_TCL = $(LANE_FLOW)/rows.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
-export CORRIDOR_WIDTH = 320
+# The top's read-request and writeback pins cross the corridors of u_lane0 and
+# u_lane1, 67 in each, and its south pins those of u_lane2 and u_lane3. At
+# 460 um a corridor holds 100 TopMetal1 crossings, so the busiest is at most
+# 67% full (plan, Corridor demand).
+export CORRIDOR_WIDTH = 460
 
 # Placement
 # After placement without pins, the memory read capture flip-flops are held
@@ -93,14 +97,19 @@ export SKIP_REPORT_METRICS = 1
 # flow/common/post_cts.tcl, which reads the SDC again first. The lane's hooks
 # keep the memories off a macro tree of their own and the root clock gate
 # first after core_clk. Hold is repaired at both corners, with margins that
-# cover the difference between the flow's parasitics and sign-off's.
+# cover the difference between the flow's parasitics and sign-off's. The hold
+# margin of 0.12 ns also covers the lane's use in the top: at 0.06 ns the lane
+# signed off with 1.7 ps (run L7) and flat timing of the top found -0.047 ns
+# inside the lanes (run T8), 0.049 ns lost to the top's clock edge at the
+# lane's pin, so 0.12 ns leaves that loss twice over after the flow-to-sign-off
+# difference.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.06
+export HOLD_SLACK_MARGIN = 0.12
 
 # Design rule margins
 # Placement estimates fell short of the extracted routes: two placement

@@ -3,39 +3,39 @@
 LANE_ECO := build/lane_eco
 LANE_ECO_WORK := $(LANE_ECO)/orfs
 LANE_ECO_RESULTS := $(LANE_ECO_WORK)/results/ihp-sg13g2/dmc_lane/eco
-LANE_ECO_PARASITICS := $(LANE_EXTRACT)/parasitics
 
 # The detailed router's result depends on its thread count, so the round
 # always runs on four.
-LANE_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/dmc_lane/route.mk WORK_HOME=$(CURDIR)/$(LANE_ECO_WORK) \
-  FLOW_VARIANT=eco NUM_CORES=4
+LANE_ECO_ROUND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/dmc_lane/route.mk WORK_HOME=$(CURDIR)/$(LANE_ECO_WORK) NUM_CORES=4
+LANE_ECO_ORFS := $(LANE_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
 LANE_ECO_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc \
-  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(LANE_ECO_PARASITICS)/$(corner).spef) \
-  flow/dmc_lane/eco.tcl $(LANE_FINAL_INPUTS)
+  flow/common/eco_round.tcl flow/common/eco_rounds.py flow/dmc_lane/eco.mk flow/dmc_lane/eco_route_setup.tcl \
+  $(LANE_FINAL_INPUTS) $(LANE_SDC)
 
-# Content stamp of the round's inputs
+# Content stamp of the rounds' inputs
 .PHONY: lane-eco-stamp-force
-$(LANE_ECO)/stamps/eco.sha: lane-eco-stamp-force $(LANE_STAMPS)/abstract.done
+$(LANE_ECO)/stamps/eco.sha: lane-eco-stamp-force $(LANE_STAMPS)/final.done
 	@mkdir -p $(LANE_ECO)/stamps
 	@sha256sum $(LANE_ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lane: ECO inputs changed"; fi
 
-# ECO round on the routed lane, then the final database and GDS
-# The round reads sign-off's parasitics of the routed lane at all three
-# corners, so that the typical clock slew is reported with the others.
+# ECO rounds on the routed lane, then the final database and GDS
+# Each round repairs slew, setup and hold on sign-off's parasitics of the
+# database that it starts from, routes the changed nets and repairs
+# antennas; sign-off's extraction and timing of its result then decide
+# whether it is kept. The hold margin of 0.12 ns leaves the lane 0.1 ns at
+# sign-off for its use in the top (flow/dmc_lane/config.mk).
 $(LANE_ECO)/stamps/eco.done: $(LANE_ECO)/stamps/eco.sha
-	@echo "lane: ECO round"
-	@mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO)/stamps
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_final.sdc
-	$(LANE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dmc_lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  CORNERS="slow typ fast" ECO_START_ODB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb \
-	  ECO_PARASITICS=$(CURDIR)/$(LANE_ECO_PARASITICS)
-	@echo "lane: final database and GDS after the ECO"
-	$(LANE_ECO_ORFS) do-6_report
-	$(LANE_ECO_ORFS) do-gds
+	@echo "lane: ECO rounds"
+	@mkdir -p $(LANE_ECO)/stamps
+	$(PYTHON) flow/common/eco_rounds.py --toml signoff/dmc_lane.toml --orfs "$(LANE_ECO_ROUND_ORFS)" \
+	  --base $(LANE_RESULTS) --results-root $(LANE_ECO_WORK)/results/ihp-sg13g2/dmc_lane --final eco \
+	  --work $(LANE_ECO)/rounds --rounds 2 --setup-target 0.05 --hold-target 0.1 --jobs 6 \
+	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/dmc_lane/eco_route_setup.tcl \
+	    ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.12 DETAILED_ROUTE_END_ITERATION=30 \
+	    MAX_REPAIR_ANTENNAS_ITER_DRT=3 ECO_DRC_REPORT="
 	$(LANE_ECO_ORFS) elapsed
 	touch $@
 

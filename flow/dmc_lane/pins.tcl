@@ -1,11 +1,14 @@
 # Lane pins on the south edge
 
 # Port groups, from the east end of the edge westward
-# ref_ takes the east end, on the side of the bank channel's mouth east of the
-# memories, and tbl_ comes under the shift table; clock, reset and scan close
-# the row at the west end.
+# core_clk and clk_en take the east end, which every lane turns toward the
+# north-south column between the lanes, where the top's clock trunk runs from
+# the south channel to the spine: the trunk reaches them with the least wire.
+# ref_ follows, on the side of the bank channel's mouth east of the memories,
+# and tbl_ comes under the shift table; reset and scan close the row at the
+# west end.
 set groups {
-  {ref_*} {job_*} {rsd_*} {out_*} {tbl_*} {clk_en} {core_clk} {rst_n} {scan_en test_mode scan_in* scan_out*}
+  {core_clk} {clk_en} {ref_*} {job_*} {rsd_*} {out_*} {tbl_*} {rst_n} {scan_en test_mode scan_in* scan_out*}
 }
 set block [ord::get_db_block]
 set ports {}
