@@ -23,8 +23,13 @@ module dmc_collector (
   logic [1:0]   last_granted;
   logic [1:0]   candidate;
   logic         any_offer;
-  logic [1:0]   granted_lane;
-  logic         accept;
+  logic [3:0]   accept;
+  logic [3:0]   beat_valid;
+  logic [2:0]   beat_select [4];
+  logic [7:0]   beat_job [4];
+  logic [3:0]   beat_last;
+  logic [95:0]  beat_data [4];
+  logic [8:0]   gather_addr;
   logic         write_valid;
   logic [8:0]   write_addr;
   logic [95:0]  write_data;
@@ -55,33 +60,95 @@ module dmc_collector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_granted <= 2'd3;
-      granted_lane <= 2'd0;
       lane_out_ready <= 4'd0;
     end else begin
       lane_out_ready <= any_offer ? (4'd1 << candidate) : 4'd0;
       if (any_offer) begin
         last_granted <= candidate;
-        granted_lane <= candidate;
       end
     end
   end
 
-  // Register the accepted beat for the macro
-  assign accept = (lane_out_ready & lane_out_valid) != 4'd0;
-  assign lane_accept_last = lane_out_ready & lane_out_valid & lane_out_last;
+  // Take the offered beat
+  assign accept = lane_out_ready & lane_out_valid;
+  assign lane_accept_last = accept & lane_out_last;
+
+  // Gather registers at each lane's port group
+  for (genvar lane = 0; lane < 4; lane++) begin : g_gather
+    // Register the valid bit four times
+    // The address takes beat_valid and each SRAM's slice of the word a copy of
+    // its own, so that no copy drives more than 33 loads across the spine. Keep
+    // stops synthesis from merging the copies back into one register.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_valid[lane] <= 1'b0;
+      end else begin
+        beat_valid[lane] <= accept[lane];
+      end
+    end
+
+    for (genvar part = 0; part < 3; part++) begin : g_select
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          beat_select[lane][part] <= 1'b0;
+        end else begin
+          beat_select[lane][part] <= accept[lane];
+        end
+      end
+    end
+
+    // Enable on the registered offer, so that the gate is timed from a top register
+    always_ff @(posedge clk) begin
+      if (lane_out_ready[lane]) begin
+        beat_job[lane] <= lane_out_job[lane*8 +: 8];
+        beat_last[lane] <= lane_out_last[lane];
+        beat_data[lane] <= lane_out_data[lane*96 +: 96];
+      end
+    end
+  end
+
+  // Select the gathered beat
+  // Only one lane is offered in a cycle, so at most one valid bit is set.
+  always_comb begin
+    gather_addr = 9'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      gather_addr |= {beat_job[lane], beat_last[lane]} & {9{beat_valid[lane]}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= accept;
+      write_valid <= beat_valid != 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      write_addr <= {lane_out_job[granted_lane*8 +: 8], lane_out_last[granted_lane]};
-      write_data <= lane_out_data[granted_lane*96 +: 96];
+    if (beat_valid != 4'd0) begin
+      write_addr <= gather_addr;
+    end
+  end
+
+  for (genvar part = 0; part < 3; part++) begin : g_write
+    logic        part_valid;
+    logic [31:0] part_data;
+
+    always_comb begin
+      part_valid = 1'b0;
+      part_data = 32'd0;
+      for (int lane = 0; lane < 4; lane++) begin
+        part_valid |= beat_select[lane][part];
+        part_data |= beat_data[lane][part*32 +: 32] & {32{beat_select[lane][part]}};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (part_valid) begin
+        write_data[part*32 +: 32] <= part_data;
+      end
     end
   end
 
