@@ -121,6 +121,21 @@ the current term, so bank writes never stall a term. The finished block goes
 to the collector slot of its job number, and the collector sends blocks out
 in job order.
 
+The collector takes each finished beat into a gather register set beside the
+lane's port group. The set holds the beat's data, job number and last flag,
+and is loaded whenever the collector offers ``out_ready`` to that lane, so
+its clock gate is enabled from a top register. A valid bit beside it records
+that the lane handed over a beat in that cycle. In the next cycle the SRAM
+write registers beside the collector's macros take the one valid set through
+an AND-OR select. Each lane's valid bit is held in four copies, so that no
+register drives more than 33 select loads across the spine. A block is
+therefore written one cycle after the lane hands it over, while the handshake
+with the lanes and the job order on the writeback port are unchanged. The
+lanes' other port groups (``job_``, ``rsd_``, ``tbl_``, ``clk_en`` and
+``ref_``) already meet a top register with no logic between it and the pin,
+except the ready and valid inputs of the handshakes (``job_ready``,
+``out_valid``), which each feed only their own lane's logic.
+
 Field prediction
 ----------------
 
@@ -297,7 +312,8 @@ write has been taken, so a lane that is still waiting for the collector keeps
 its clock. With no job queued and the AHB quiet, all four lane trees stop.
 
 The top's tree reaches each lane port early by the lane's own insertion
-delay, so that lane and top registers are clocked together. The root gate
+delay, so that lane and top registers are clocked together (see Top clock
+tree). The root gate
 therefore sees its clock about one lane insertion delay ``L`` before the
 dispatcher's flip-flop, and the enable path has ``8.333 - L - 0.25`` ns less
 the gate's setup time and the derates. The lane's tree after clock tree
@@ -310,6 +326,40 @@ setup of 1.1 to 1.3 ns at its port.
 The top's own registers are gated by ``sg13g2_slgcp_1`` cells that synthesis
 infers from the RTL enables. Their test enable is ``scan_en``, so every gate is
 open in scan shift.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's ``core_clk`` tree is built by script around the tree builder. A
+trunk of ``sg13g2_buf_16`` repeaters, at most 350 um apart, runs from the
+``core_clk`` pin at the south column's mouth up the column to a hub in the
+middle of the spine. From the hub one buffer drives the two north lanes'
+clock pins and one the two south lanes' pins, each about 60 um away, so that
+all four lanes are clocked at the same time. The lanes' ``core_clk`` and
+``clk_en`` pins stand at the inner end of each lane's port edge, next to the
+column, because that is where the trunk passes.
+
+The lanes' registers are clocked one lane insertion delay after their pins
+(2.45 ns at the slow corner in run L8). The top's registers and clock gates
+hang on a chain of ``sg13g2_buf_4`` pad buffers that leaves the hub, and the
+tree builder builds only the tree below the chain, the ``hclk`` tree and the
+gated nets. The padding therefore stands once, on the common trunk of every
+top register, where 5% OCV no longer acts on it for paths between top
+registers. Buffers are used instead of delay cells because they scale across
+corners as the lane's own tree buffers do. After the tree the chain's length
+is set so that the top's mean register arrival meets the lanes' mean
+register arrival, which each lane view records beside its timing model.
+
+The twelve memory clock pins hang on a second, shorter chain from the hub
+and its own small tree. They are clocked 0.8 ns ahead of the top's registers,
+which with the paths' own delay covers the memories' input hold (up to
+1.02 ns at the slow corner with a leaf's clock slew) without delay cells,
+and gives the read paths 0.8 ns more.
+
+The tree builder does not balance gated nets against the ungated tree when
+it is given the nets to build, so registers behind the top's gates can be
+clocked up to about 0.1 ns after ungated ones (an estimate from a smaller
+block). Hold repair covers that skew.
 
 Scan
 ~~~~
@@ -399,6 +449,10 @@ Top
      - about 3,120 x 2,340 um
      - two lanes and a 40 um channel across, two lane rows and the spine
        down, 15 um margins, 4:3
+   * - Die as built
+     - 3,566.40 x 2,672.46 um
+     - own region of 3.22 mm2 at 52% with the logic as first placed (run
+       T2), see RTL freeze and outline
 
 As built at first placement (runs L2 and T2) the figures grew with the
 synthesized area. The lane has 558,000 um2 of cells, so its core is
@@ -413,9 +467,13 @@ channel is 90.72 um (24 rows) as built, not 60 um (run L4).
 The lanes stand at the four corners: ``u_lane0`` north-west (R0), ``u_lane1``
 north-east (MY), ``u_lane2`` south-west (MX) and ``u_lane3`` south-east (R180).
 Their macros are at the die's outer corners and their ports face the spine.
-The 40 um channels between ``u_lane0`` and ``u_lane1`` and between ``u_lane2``
-and ``u_lane3`` carry only wires and repeaters. Each holds 40 / 0.48 = 83
-tracks on each of Metal2 and Metal4.
+Between ``u_lane0`` and ``u_lane1`` and between ``u_lane2`` and ``u_lane3``
+stand two columns of 119.04 um (248 sites), which hold logic and are not
+plain channels. The north column holds the memory return's port registers
+and its repeaters from the north pins to the router, and the south column
+the clock trunk, the AHB and reset inputs and their repeaters. Each holds
+248 tracks on each of Metal2 and Metal4. The earlier 40.32 um channels took
+none of the top's logic and left the own region at 59.2% (run T2).
 
 The spine's six SRAMs stand in two rows of three, back to back across the
 middle, with 20 um halos. The collector row faces north and the residual
@@ -448,7 +506,43 @@ channel.
      - Metal2 and Metal4 in the channel, TopMetal1 over the lanes
 
 The return's first stage has 8.333 - 4.5 - 0.25 = 3.58 ns, less derates, to
-cross from the north pins to the port register at the channel's spine end.
+cross from the north pins to the port register at the column's spine end.
+
+Corridor demand
+~~~~~~~~~~~~~~~
+
+Top wires cross a lane only on TopMetal1, which takes every other 2.28 um
+track (4.56 um a wire). The corridor along each lane's inner edge is 460 um
+wide, less 5 um of clearance from the last strap, so it holds 99 crossings.
+Use of each corridor is held to about 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corridor
+     - Pins and crossings
+     - Crossings available
+     - Used
+   * - ``u_lane0``
+     - 67 (read request and writeback, first half)
+     - 99
+     - 68%
+   * - ``u_lane1``
+     - 66 (read request and writeback, second half)
+     - 99
+     - 67%
+   * - ``u_lane2``, ``u_lane3``
+     - the south pins that the south column's mouth does not take (the mouth
+       is filled to 60% of its Metal2 and Metal4 tracks first)
+     - 99 each
+     - under 40%
+
+At the former 320 um width the two north corridors held 70 crossings each
+and were 96% full before any other top wire. The global router counts
+TopMetal1 at 45% of its tracks, which is every other track with a tenth in
+hand, and is closed over each lane supply strap with a wire's width and
+space on both sides, so that it sends no more wires across a lane than the
+detailed router can lay.
 
 The top routes signals through TopMetal1 and carries its grid on TopMetal1
 and TopMetal2. It joins each lane's TopMetal1 supply pins from TopMetal2.
@@ -477,18 +571,23 @@ and Metal3 are closed to the global router beyond a 10 um strip along their
 port edge, where their pins stand on Metal2 and Metal4. Over the lanes, top
 wires then run on Metal4, Metal5 and TopMetal1.
 
-Because the routing copy leaves the lane's Metal5 obstructions out, the
-layout's lane master differs from the lane's LEF on Metal5, which sign-off's
-macro comparison reports. The shapes themselves stand in the layout as the
-top's obstructions.
+The routing copy serves placement and routing only. Once routing is done,
+the shapes go back into the lane master and leave the block (see below).
 
-The last repairs are made on the routed database by an ECO stage
-(``make top-eco``). It reads sign-off's parasitics of the routed top at all
-three corners, moves registers that the tree builder left on branch nets to
-a leaf, repairs slew, setup and hold, legalizes only new and resized cells,
-and reroutes each changed net and the nets of the route stage's last
-violations. Nets that it changes are timed without wires until they are
-routed, so its slack is optimistic on them (run T8).
+The last repairs are made on the routed database by ECO rounds
+(``make top-eco``, and ``make lane-eco`` for the lane). Each round reads
+sign-off's parasitics of the database that it starts from at all three
+corners, repairs slew and capacitance (with ``test_mode`` free of its case
+analysis), setup and hold, legalizes only new and resized cells, routes each
+changed net and the nets of the route stage's last violations globally and
+in detail, and repairs antennas. Nets that a round changes are timed without
+wires until it has routed them, so a round's own slack is not a result. The
+sign-off command then extracts the round's result with the kit's rules and
+times it, and the round is kept only if no slack class is worse by more than
+5 ps and one of them gained. The next round's slew repair sees the previous
+round's diodes. The kept database gets the lane master's Metal5 obstructions
+back before its final stage, so that the final layout carries the master of
+the lane's hand-off LEF.
 
 Power
 -----
@@ -519,6 +618,17 @@ landing test.
      - the top's gate simulation from random start states (seeds 1 and 3)
        failed the operand-build assertion in lanes 0 and 1, because the
        lanes left reset with random state (run T6)
+   * - b4985eb
+     - The collector registers each lane's output beat (data, job number,
+       last flag and a valid bit) in a gather register set at that lane's
+       port group, loaded on the registered ``lane_out_ready``. The SRAM
+       write registers take the gathered beat one cycle later through an
+       AND-OR select, with each lane's valid bit held in four copies, and
+       ``granted_lane`` is removed. A block is stored one cycle later, and
+       the handshake to the lanes is unchanged.
+     - the sign-off path report of run T8: setup -1.073 ns at
+       ``u_collector`` ``write_data``, from ``granted_lane`` across the lane
+       ports
 
 The outline follows from the synthesized areas and the utilization targets.
 
@@ -538,15 +648,23 @@ The outline follows from the synthesized areas and the utilization targets.
      - 895.86
      - 1.530
    * - ``iringa_dmc``
-     - two lanes and a 40.32 um channel across with 15.36 um margins, 4:3
-     - 3,487.68
-     - 2,615.76
-     - 9.123
+     - an own region (core less the four lane outlines) of 3.22 mm2, so that
+       770,117 um2 of logic as first placed (run T2) and 903,901 um2 of
+       memories start at 52%; two lanes and a 119.04 um column across, two
+       lane rows and an 850.50 um spine down, 15.36 and 15.12 um margins, 4:3
+     - 3,566.40
+     - 2,672.46
+     - 9.531
 
-The top's height leaves a spine of 793.80 um between the lane rows, and its
-own region (the core less the lanes) is 2,816,377 um2. With 903,901 um2 of
-memories, 52% leaves 560,615 um2 for cells. The top's logic placed at about
-770,000 um2 (run T2), which would need 3.22 mm2 of own region at 52%, so the
-region runs above its starting target: 59.2% placed in run T2. A larger spine
-would have to grow the die at 4:3 in both directions.
-
+The top was first drawn at 3,487.68 x 2,615.76 um (9.123 mm2), sized from
+the lanes' width alone with a 40.32 um channel between them. Its own region
+of 2.82 mm2 then started at 59.2% (run T2) and ended at 65.5% (run T8),
+which left no room for repair, hold buffers or an ECO. The die now grows at
+4:3 until the own region starts at 52% on the same basis as the lane's 54%
+(the logic as first placed, plus memories): the core is 3,535.68 x
+2,642.22 um, and the own region 9,342,044 - 4 x 1,530,416 = 3,220,382 um2.
+The added 78.72 um of width goes into the two columns between the lanes,
+on the path of the memory return and the clock trunk, and the added 56.70 um
+of height into the spine's bands beside the SRAM rows. The second gap
+between SRAM columns stays at 40.32 um, so that the third column keeps off
+the spine's east end.

@@ -68,4 +68,49 @@ proc create_macro_obstructions {} {
   }
 }
 
-create_macro_obstructions
+# Move the shapes back into the masters
+# The final database must carry the masters as their hand-off LEF has them,
+# so once routing is done the shapes that the floorplan made the level's own
+# go back into the master and leave the block.
+proc restore_macro_obstructions {} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  foreach {master_name layer_name lef} $::env(MACRO_OBSTRUCTIONS) {
+    set layer [$tech findLayer $layer_name]
+    set master [[ord::get_db] findMaster $master_name]
+    set rects [macro_obstruction_rects $lef $master_name $layer_name]
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] eq $master} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $layer} continue
+      foreach lane $boxes {
+        if {[$box xMin] >= [$lane xMin] && [$box xMax] <= [$lane xMax] &&
+            [$box yMin] >= [$lane yMin] && [$box yMax] <= [$lane yMax]} {
+          odb::dbObstruction_destroy $obstruction
+          incr removed
+          break
+        }
+      }
+    }
+    if {$removed != [llength $rects] * [llength $boxes]} {
+      utl::error FLW 36 "Removed $removed $layer_name obstructions over $master_name, expected [expr {[llength $rects] * [llength $boxes]}]."
+    }
+    foreach obstruction [$master getObstructions] {
+      if {[$obstruction getTechLayer] eq $layer} {
+        utl::error FLW 37 "$master_name already has $layer_name obstructions."
+      }
+    }
+    foreach rect $rects {
+      lassign [lmap value $rect {ord::microns_to_dbu $value}] x0 y0 x1 y1
+      odb::dbBox_create $master $layer $x0 $y0 $x1 $y1
+    }
+    puts [format "Macro obstructions: %d %s shapes back in %s, %d taken from the block" \
+      [llength $rects] $layer_name $master_name $removed]
+  }
+}

@@ -30,6 +30,36 @@ proc close_lanes {{layers {Metal2 Metal3 Metal4 Metal5}} {strip_um 1.5}} {
   }
 }
 
+# Close a layer over the lanes' supply straps
+# The lanes' TopMetal1 supply pins are straps across the whole lane. A top
+# wire must keep its space from them, so each strap is closed to the global
+# router with a wire's width and space on both sides, and the tracks between
+# the straps and over the corridors stay open.
+proc close_lane_straps {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $layer_name]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dmc_lane"} continue
+    set straps 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer rect
+        if {[$shape_layer getName] ne $layer_name} continue
+        set region [lmap value [list [expr {[$rect xMin] - $clearance}] [expr {[$rect yMin]}] \
+          [expr {[$rect xMax] + $clearance}] [expr {[$rect yMax]}]] {ord::dbu_to_microns $value}]
+        set_global_routing_region_adjustment $region -layer $layer_name -adjustment 1.0
+        incr straps
+      }
+    }
+    if {!$straps} {
+      utl::error FLW 40 "[$inst getName] has no $layer_name supply strap."
+    }
+    puts "Lanes: [$inst getName] closed on $layer_name over $straps supply straps"
+  }
+}
+
 # Take the tree's wider rule off the clock pins' nets
 # At the south channel's mouth the clock pins stand between other pins at
 # the plain pitch, which leaves no room for the rule's spacing.

@@ -5,7 +5,7 @@ export TOP_FLOW := $(PROJECT_DIR)/flow/iringa_dmc
 export COMMON_FLOW := $(PROJECT_DIR)/flow/common
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
-LANE_VIEWS ?= $(PROJECT_DIR)/build/lane_eco/views
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/lane_eco/views
 
 # Design
 export PLATFORM = ihp-sg13g2
@@ -55,17 +55,19 @@ export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-# Lane outline 1708.32 x 895.86 um. Core width: two lanes and a channel of
-# 84 sites, 2 x 1708.32 + 40.32 = 3456.96 um, from x = 15.36 (32 sites).
-# Die width 3456.96 + 2 x 15.36 = 3487.68 um, height 3/4 of it, 2615.76 um.
-# Core height 684 rows of 3.78 um = 2585.52 um from y = 15.12, which leaves
-# the spine 2585.52 - 2 x 895.86 = 793.80 um (210 rows).
-# The top's own region is the core less the lanes, 8,938,039 - 4 x 1,530,416
-# = 2,816,377 um2. Six SRAMs take 903,901 um2, so 52% leaves 560,615 um2 of
-# cells; the placement report gives the figure as placed.
-export DIE_AREA = 0 0 3487.68 2615.76
-export CORE_AREA = 15.36 15.12 3472.32 2600.64
+# The outline starts the top's own region (the core less the four lane
+# outlines of 1708.32 x 895.86 um) at 52%, with the top's logic as first
+# placed, 770,117 um2 in run T2, and 903,901 um2 of SRAMs: an own region of
+# 3.22 mm2. Core width 2 x 1708.32 + 119.04 = 3535.68 um from x = 15.36,
+# which leaves a column of 248 sites between the lanes for the memory return,
+# the collector's gather registers and the clock trunk. Core height 699 rows
+# of 3.78 um = 2642.22 um from y = 15.12, which leaves the spine 850.50 um
+# (225 rows). Die 3566.40 x 2672.46 um (4:3 within 0.1%, 9.531 mm2), own
+# region 9,342,044 - 4 x 1,530,416 = 3,220,382 um2, 52.0% at the T2 figures.
+export DIE_AREA = 0 0 3566.40 2672.46
+export CORE_AREA = 15.36 15.12 3551.04 2657.34
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_parasitics.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
@@ -82,7 +84,6 @@ export SCAN_CHAINS = core_clk:8,9,10 hclk:11
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 # The global-placement hook shares tie cells, one per 32 tied pins at most
@@ -93,17 +94,12 @@ export TIE_SHARE_FANOUT = 32
 export TIE_SHARE_SPAN = 100
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree
-# The core_clk tree is to start in the spine at the south channel's mouth and
-# drive the top's registers, the twelve SRAM clock pins and the four lane
-# core_clk ports. Each lane port must then be clocked early by the lane's own
-# insertion delay, as its Liberty view states it, so that lane and top
-# registers line up; the tree builder ignores set_clock_latency on pins, so
-# that skew comes from insert_buffer -load_pins on the lane leaves after the
-# tree, ahead of timing repair.
-
 # Repair
-export SETUP_SLACK_MARGIN = 0.05
+# With each corner's wire RC, the flow's global-route estimate of the worst
+# 100 paths stood within +0.025 ns of sign-off's extraction on average and
+# +0.166 ns at worst at the slow corner (lane, run L8), so setup is repaired
+# with that worst difference in hand.
+export SETUP_SLACK_MARGIN = 0.17
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing layers

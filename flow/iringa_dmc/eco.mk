@@ -1,43 +1,42 @@
 # Top ECO stage
 
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/iringa_dmc/eco
-TOP_BASE_EXTRACT := $(TOP_BUILD)/extract_base
+TOP_ECO_WORK := $(TOP_BUILD)/eco_rounds
 
-# The detailed router's result depends on its thread count, so the round
-# always runs on eight, as the route stage does.
-TOP_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The detailed router's result depends on its thread count, so the rounds
+# always run on eight, as the route stage does.
+TOP_ECO_ROUND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/route.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-  LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) FLOW_VARIANT=eco NUM_CORES=8
+  LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
+TOP_ECO_ORFS := $(TOP_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
-TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) flow/iringa_dmc/eco.tcl flow/iringa_dmc/eco.mk flow/iringa_dmc/close_lanes.tcl \
-  $(TOP_SDC)
+TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) flow/common/eco_round.tcl flow/common/eco_rounds.py \
+  flow/common/restore_obstructions.tcl flow/common/macro_obstructions.tcl flow/iringa_dmc/eco.mk \
+  flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl $(TOP_SDC)
 
-# Content stamp of the round's inputs, beside the routed database's
+# Content stamp of the rounds' inputs, beside the routed database's
 .PHONY: top-eco-stamp-force
 $(TOP_STAMPS)/eco.sha: top-eco-stamp-force $(TOP_STAMPS)/final.done
 	@mkdir -p $(TOP_STAMPS)
 	@sha256sum $(TOP_ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: ECO inputs changed"; fi
 
-# ECO round on the routed top, then the final database and GDS
-# The round reads sign-off's parasitics of the routed top at all three
-# corners. Margins: 50 ps of setup and hold in hand, since the nets that the
-# round changes are timed without wires until they are routed.
+# ECO rounds on the routed top, then the final database and GDS
+# Each round repairs slew, setup and hold on sign-off's parasitics of the
+# database that it starts from, with test_mode free for the slew repair,
+# routes the changed nets and the route stage's last violations, and repairs
+# antennas. Sign-off's extraction and timing of its result then decide
+# whether it is kept. The kept database gets the lane master's Metal5
+# obstructions back before its final stage.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
-	@echo "top: parasitics of the routed top"
-	$(SIGNOFF) run signoff/iringa_dmc.toml --only parasitics --out $(TOP_BASE_EXTRACT) \
-	  -D results=$(TOP_RESULTS)
-	@echo "top: ECO round"
-	@mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/iringa_dmc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  CORNERS="slow typ fast" ECO_START_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb \
-	  ECO_PARASITICS=$(CURDIR)/$(TOP_BASE_EXTRACT)/parasitics ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
-	  ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt
-	@echo "top: final database and GDS after the ECO"
-	$(TOP_ECO_ORFS) do-6_report
-	$(TOP_ECO_ORFS) do-gds
+	@echo "top: ECO rounds"
+	$(PYTHON) flow/common/eco_rounds.py --toml signoff/iringa_dmc.toml --orfs "$(TOP_ECO_ROUND_ORFS)" \
+	  --base $(TOP_RESULTS) --results-root $(TOP_WORK)/results/ihp-sg13g2/iringa_dmc --final eco \
+	  --work $(TOP_ECO_WORK) --rounds 2 --setup-target 0.0 --hold-target 0.0 --jobs 8 \
+	  --restore flow/common/restore_obstructions.tcl \
+	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/iringa_dmc/eco_route_setup.tcl \
+	    ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
+	    ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt"
 	$(TOP_ECO_ORFS) elapsed
 	touch $@
 

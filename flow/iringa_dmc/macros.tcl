@@ -70,8 +70,10 @@ set middle [expr {($spine_bottom + $spine_top) / 2}]
 set collector_bottom [expr {$middle + $halo}]
 set residual_bottom [expr {$middle - $halo - $sram_height}]
 
-# Open the gap between the first two columns under the channels, so that north-south wires run straight through the die
-set gap [expr {$channel_right - $channel_left}]
+# Open the gap between the first two columns under the column between the lanes, and 40 um after the second
+# The first gap carries the north-south wires and the clock trunk straight through the die; the second holds only
+# the two halos, so that the third column stays off the spine's east end.
+set gap [ord::microns_to_dbu 40.32]
 set columns [list [expr {$channel_left - $sram_width}] $channel_right [expr {$channel_right + $sram_width + $gap}]]
 puts "SRAMs"
 foreach x $columns sram $collector {
@@ -92,3 +94,4 @@ puts [format "Bands %.2f um tall, west end %.2f um, east end %.2f um" [ord::dbu_
 
 # Put the macros' obstructions that their routing copies leave out back as the top's own
 source $::env(COMMON_FLOW)/macro_obstructions.tcl
+create_macro_obstructions

@@ -1,19 +1,151 @@
 # Top hook before the clock tree
 
-# Detach the memory clocks
-# The tree builder would put the six memories on the macro tree with the
-# lanes, clocked apart from the registers that write and read them.
-# post_cts.tcl hangs them on the register tree once it is built.
-set ::top_memory_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach pin_name {A_CLK B_CLK} {
-    set pin [$inst findITerm $pin_name]
-    if {$pin eq "NULL"} continue
-    set net [$pin getNet]
-    if {$net eq "NULL"} continue
-    lappend ::top_memory_clocks [list [$inst getName] $pin_name [$net getName]]
-    $pin disconnect
-    puts "Pre-CTS: detached [$inst getName]/$pin_name from [$net getName]"
-  }
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc top_clock_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
 }
+
+proc top_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Find the net that the core_clk port drives
+set source_net [[$block findBTerm core_clk] getNet]
+set loads [$source_net getITerms]
+if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set source_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+}
+puts "Pre-CTS: core_clk sinks on [$source_net getName]"
+
+# Place the hub at the middle of the column and the spine
+set lane_box(0) [[$block findInst u_lane0] getBBox]
+set lane_box(1) [[$block findInst u_lane1] getBBox]
+set lane_box(2) [[$block findInst u_lane2] getBBox]
+set column_x [ord::dbu_to_microns [expr {([$lane_box(0) xMax] + [$lane_box(1) xMin]) / 2}]]
+set spine_bottom [ord::dbu_to_microns [$lane_box(2) yMax]]
+set spine_top [ord::dbu_to_microns [$lane_box(0) yMin]]
+set hub_y [expr {($spine_bottom + $spine_top) / 2}]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_y [ord::dbu_to_microns [$port_box yMax]]
+puts [format "Pre-CTS: hub at %.1f %.1f um, core_clk pin at %.1f um" $column_x $hub_y $port_y]
+
+# Take every sink off the port's net
+# The lanes join the trunk, the memories a branch of their own, and the
+# top's registers and clock gates the padded subtree below.
+set lane_pins {}
+set memory_pins {}
+set top_pins {}
+foreach iterm [$source_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "dmc_lane"} {
+    lappend lane_pins $iterm
+  } elseif {[string match RM_IHPSG13_* [$master getName]]} {
+    lappend memory_pins $iterm
+  } else {
+    lappend top_pins $iterm
+  }
+  $iterm disconnect
+}
+puts "Pre-CTS: [llength $lane_pins] lane clock pins, [llength $memory_pins] memory clock pins,\
+  [llength $top_pins] top sinks"
+if {[llength $lane_pins] != 4 || [llength $memory_pins] != 12} {
+  utl::error FLW 50 "Expected 4 lane and 12 memory clock pins on [$source_net getName]."
+}
+
+# Run the trunk up the column to the hub
+# Repeaters every 350 um or less keep the trunk's slew near a leaf's.
+set trunk_master sg13g2_buf_16
+set spans [expr {int(ceil(($hub_y - $port_y) / 350.0))}]
+set net $source_net
+for {set index 1} {$index <= $spans} {incr index} {
+  set y [expr {$port_y + ($hub_y - $port_y) * $index / $spans}]
+  set inst [top_clock_buffer clk_trunk_$index $trunk_master $column_x $y]
+  [$inst findITerm A] connect $net
+  set net [top_clock_net clk_trunk_$index]
+  [$inst findITerm X] connect $net
+}
+set hub_net $net
+set ::top_hub_net [$hub_net getName]
+puts "Pre-CTS: trunk of $spans repeaters to [$hub_net getName]"
+
+# Branch to the lanes' clock pins
+# The pins stand at each lane's inner end, beside the column, on the spine's
+# north and south edges.
+foreach side {north south} y [list [expr {$spine_top - 10}] [expr {$spine_bottom + 10}]] {
+  set inst [top_clock_buffer clk_lanes_$side sg13g2_buf_16 $column_x $y]
+  [$inst findITerm A] connect $hub_net
+  set branch($side) [top_clock_net clk_lanes_$side]
+  [$inst findITerm X] connect $branch($side)
+}
+foreach iterm $lane_pins {
+  set name [[$iterm getInst] getName]
+  set side [expr {$name in {u_lane0 u_lane1} ? "north" : "south"}]
+  $iterm connect $branch($side)
+  puts "Pre-CTS: $name/core_clk on [$branch($side) getName]"
+}
+
+# Pad the top's subtree once, on its common trunk
+# The lanes' registers are clocked a lane insertion delay after their pins,
+# so the top's registers need the same delay more than the lanes' pins. It
+# stands here once as a chain of buffers, which scale with the lanes' own
+# tree buffers across corners, and post_cts.tcl sets its length from the
+# built tree.
+proc top_pad_chain {name from_net stages x y} {
+  set net $from_net
+  for {set index 1} {$index <= $stages} {incr index} {
+    set inst [top_clock_buffer ${name}_$index sg13g2_buf_4 $x $y]
+    [$inst findITerm A] connect $net
+    set net [top_clock_net ${name}_$index]
+    [$inst findITerm X] connect $net
+  }
+  return $net
+}
+set top_net [top_pad_chain clk_pad $hub_net $::env(CLOCK_PAD_STAGES) $column_x [expr {$hub_y + 5}]]
+foreach iterm $top_pins {
+  $iterm connect $top_net
+}
+
+# Give the memories a branch of their own
+# The memories are clocked 0.8 ns ahead of the registers that drive their
+# inputs. With the path's own delay that covers their input hold of up to
+# 1.02 ns at the slow corner without delay cells, and their read paths gain
+# the same time. Their branch leaves the hub with a shorter chain, which
+# post_cts.tcl also sets from the built tree.
+set memory_net [top_pad_chain clk_memory_pad $hub_net $::env(CLOCK_MEMORY_PAD_STAGES) $column_x [expr {$hub_y - 5}]]
+foreach iterm $memory_pins {
+  $iterm connect $memory_net
+}
+puts "Pre-CTS: [llength $top_pins] top sinks after $::env(CLOCK_PAD_STAGES) pad stages,\
+  memories after $::env(CLOCK_MEMORY_PAD_STAGES)"
+
+# Name the nets that the tree builder builds
+# Only the listed nets get a tree: the padded subtree, the memories'
+# branch, the hclk tree and every gated net below them. The trunk and the
+# lane branches above stay as placed here.
+set hclk_net [[$block findBTerm hclk] getNet]
+set loads [$hclk_net getITerms]
+if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set hclk_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+}
+set built [list [$top_net getName] [$memory_net getName] [$hclk_net getName]]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  lappend built [[[$inst findITerm GCLK] getNet] getName]
+}
+set built [lsort -unique $built]
+# The tree builder splits the names at spaces, so they go as one plain string,
+# without the braces that Tcl puts around names with brackets.
+puts "Pre-CTS: tree builder gets [llength $built] nets"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -clk_nets [join $built " "]]
+global_connect

@@ -10,19 +10,14 @@ set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
-set_global_routing_layer_adjustment TopMetal1 0.10
 
-# Leave the overflow to the detailed router
-# Every global_route call sets the router's congestion setting from its own
-# flags, and the flow's incremental routes do not take GLOBAL_ROUTE_ARGS, so
-# every call gets -allow_congestion.
-if {[info commands ::project_global_route] eq ""} {
-  rename ::global_route ::project_global_route
-  proc ::global_route {args} {
-    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
-    ::project_global_route {*}$args
-  }
-}
+# Count every other TopMetal1 track
+# TopMetal1 wires are 1.64 um wide with 1.64 um space on a 2.28 um track
+# pitch, so only every other track holds a wire. At the stock adjustment the
+# global router counted both and sent more wires over the lanes than the
+# detailed router could lay, which then stepped sideways across the lanes'
+# supply pins (run T8).
+set_global_routing_layer_adjustment TopMetal1 0.55
 
 # Buffers at the lanes' long outputs and at bare input ports
 # Placed in front of the pins before the diodes, so that each new buffer gets
@@ -34,11 +29,13 @@ buffer_bare_inputs sg13g2_buf_2
 
 # The lanes' Metal2 and Metal3 closed to the global router
 # Beyond a 10 um strip along each lane's port edge, where its pins stand; see
-# close_lanes.tcl. The clock pins' nets lose the tree's wider rule, which has
-# no room between the plain-pitch pins at the south channel's mouth (four
-# spacing violations in run T6).
+# close_lanes.tcl. TopMetal1 is closed over each of the lanes' supply straps
+# with a wire's space on both sides. The clock pins' nets lose the tree's
+# wider rule, which has no room between the plain-pitch pins at the south
+# column's mouth (four spacing violations in run T6).
 source $::env(TOP_FLOW)/close_lanes.tcl
 close_lanes {Metal2 Metal3} 10
+close_lane_straps TopMetal1
 plain_clock_pins
 
 # Diodes at the lanes' pins

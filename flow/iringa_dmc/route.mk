@@ -43,7 +43,6 @@ export CAP_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Global routing
-# The overflow, if any, is left to the detailed router and reported with the
-# run. Once the lanes' and the SRAMs' obstructions no longer closed the layer
-# above them, 13 gcells were left over (run T5), against 353 before (T4).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The global route must end without overflow, so that detours are estimated
+# before the detailed route.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

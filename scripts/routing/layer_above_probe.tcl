@@ -49,6 +49,7 @@ read_def $dir/probe.def
 if {$::env(PROBE_CASE) ne "own"} {
   set ::env(MACRO_OBSTRUCTIONS) [list $macro $::env(PROBE_OBS_LAYER) $::env(PROBE_LEF)]
   source flow/common/macro_obstructions.tcl
+  create_macro_obstructions
 }
 
 # Route the nets globally
