@@ -24,6 +24,8 @@ include scripts/flat_timing/rules.mk
 include scripts/clock_tree/rules.mk
 include scripts/utilization/rules.mk
 include scripts/routing/rules.mk
+include scripts/rc_correlation/rules.mk
+include scripts/gating/rules.mk
 
 # Reference model
 model-test:

@@ -11,6 +11,7 @@ STEPS = [
     ("top function", "signoff run signoff/iringa_dmc.toml --only lock,design,bench,coverage,mutants"),
     ("lane function", "signoff run signoff/dmc_lane.toml --only lock,design"),
     ("four-state reset", "make fourstate"),
+    ("wire RC", "make layer-rc-check rc-correlation-test"),
     ("lane placement", "make lane-gpl"),
     ("lane checks", "make lane-check"),
     ("lane early", "make lane-early"),

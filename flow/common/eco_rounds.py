@@ -48,16 +48,16 @@ def measure(args, results, out, log):
     return {"setup": figures["setup_slack_ns"], "hold": figures["hold_slack_ns"], "over": over}
 
 
-def better(new, old, setup_target, hold_target):
-    """Keep a round that loses no slack class by over 5 ps and gains somewhere."""
-    worse = new["setup"] < min(old["setup"], setup_target) - 0.005 \
-        or new["hold"] < min(old["hold"], hold_target) - 0.005 \
-        or new["over"] > old["over"]
-    gained = (min(new["setup"], 0) > min(old["setup"], 0) + 0.001 or min(new["hold"], 0) > min(old["hold"], 0) + 0.001
-              or new["over"] < old["over"]
-              or (new["hold"] > old["hold"] + 0.001 and old["hold"] < hold_target)
-              or (new["setup"] > old["setup"] + 0.001 and old["setup"] < setup_target))
-    return gained and not worse
+def slack_kept(new, old, setup_target, hold_target):
+    """A round may lose no slack class by over 5 ps against its start."""
+    return not (new["setup"] < min(old["setup"], setup_target) - 0.005
+                or new["hold"] < min(old["hold"], hold_target) - 0.005)
+
+
+def rank(figures, setup_target, hold_target):
+    """Fewest misses first, then the most slack below the targets."""
+    misses = figures["over"] + (figures["setup"] < 0) + (figures["hold"] < 0)
+    return (misses, -min(figures["setup"] - setup_target, 0) - min(figures["hold"] - hold_target, 0))
 
 
 def main():
@@ -86,11 +86,12 @@ def main():
     table = []
 
     # Measure the routed database
-    best = Path(args.base)
-    best_figures = measure(args, best, work / "round0", log)
-    best_round = 0
-    table.append((0, best.name, best_figures, "start"))
-    print(f"eco: start {best_figures}", flush=True)
+    start = Path(args.base)
+    start_figures = measure(args, start, work / "round0", log)
+    start_round = 0
+    table.append((0, start.name, start_figures, "start"))
+    candidates = [(rank(start_figures, args.setup_target, args.hold_target), 0, start, start_figures)]
+    print(f"eco: start {start_figures}", flush=True)
 
     # Repair, route and judge each round
     for number in range(1, args.rounds + 1):
@@ -99,12 +100,12 @@ def main():
         if results.exists():
             shutil.rmtree(results)
         results.mkdir(parents=True)
-        shutil.copy(best / "6_final.sdc", results / "6_1_fill.sdc")
-        shutil.copy(best / "6_final.sdc", results / "6_final.sdc")
+        shutil.copy(start / "6_final.sdc", results / "6_1_fill.sdc")
+        shutil.copy(start / "6_final.sdc", results / "6_final.sdc")
         orfs = f"{args.orfs} FLOW_VARIANT={variant}"
-        parasitics = (work / f"round{best_round}" / "parasitics").resolve()
+        parasitics = (work / f"round{start_round}" / "parasitics").resolve()
         status = run(f"{orfs} run RUN_SCRIPT={Path('flow/common/eco_round.tcl').resolve()} RUN_LOG_NAME_STEM=6_0_eco "
-                     f"ECO_START_ODB={(best / '6_final.odb').resolve()} ECO_PARASITICS={parasitics} "
+                     f"ECO_START_ODB={(start / '6_final.odb').resolve()} ECO_PARASITICS={parasitics} "
                      f"{args.round_vars}", log)
         if status == 0:
             status = run(f"{orfs} do-6_report", log)
@@ -113,12 +114,21 @@ def main():
             print(f"eco: round {number} failed; see {log}", flush=True)
             break
         figures = measure(args, results, work / f"round{number}", log)
-        kept = better(figures, best_figures, args.setup_target, args.hold_target)
-        table.append((number, variant, figures, "kept" if kept else "not kept"))
-        print(f"eco: round {number} {figures} {'kept' if kept else 'not kept'}", flush=True)
+        kept = slack_kept(figures, start_figures, args.setup_target, args.hold_target)
+        table.append((number, variant, figures, "slack kept" if kept else "slack lost, dropped"))
+        print(f"eco: round {number} {figures} {'slack kept' if kept else 'slack lost, dropped'}", flush=True)
         if not kept:
             break
-        best, best_figures, best_round = results, figures, number
+        candidates.append((rank(figures, args.setup_target, args.hold_target), number, results, figures))
+        start, start_figures, start_round = results, figures, number
+
+    # Choose the best database
+    # A round whose slack held but whose slew or capacitance came out worse
+    # starts the next round, whose repair sees its wires; the final choice is
+    # the database with the fewest misses.
+    candidates.sort(key=lambda entry: (entry[0], -entry[1]))
+    _, best_round, best, best_figures = candidates[0]
+    table.append(("chosen", best.name, best_figures, f"round {best_round}"))
 
     # Give the kept database its final stage and GDS
     final = root / args.final

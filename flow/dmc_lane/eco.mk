@@ -32,7 +32,7 @@ $(LANE_ECO)/stamps/eco.done: $(LANE_ECO)/stamps/eco.sha
 	@mkdir -p $(LANE_ECO)/stamps
 	$(PYTHON) flow/common/eco_rounds.py --toml signoff/dmc_lane.toml --orfs "$(LANE_ECO_ROUND_ORFS)" \
 	  --base $(LANE_RESULTS) --results-root $(LANE_ECO_WORK)/results/ihp-sg13g2/dmc_lane --final eco \
-	  --work $(LANE_ECO)/rounds --rounds 2 --setup-target 0.05 --hold-target 0.1 --jobs 6 \
+	  --work $(LANE_ECO)/rounds --rounds 3 --setup-target 0.05 --hold-target 0.1 --jobs 6 \
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/dmc_lane/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.12 DETAILED_ROUTE_END_ITERATION=30 \
 	    MAX_REPAIR_ANTENNAS_ITER_DRT=3 ECO_DRC_REPORT="
