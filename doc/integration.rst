@@ -1,129 +1,537 @@
 Integrating Iringa-DMC
 ======================
 
-Iringa-DMC sits between the variable-length decoder and inverse quantizer of
-the front end, the DRAM controller and the display path. It takes macroblock
-commands and dequantized reduced residuals from the front end, reads reduced
-reference blocks through one read port of the DRAM controller and writes the
-finished reduced blocks back through a second port, in the order of the
-commands. Software on the AHB fabric loads the shift tables and sets the
-picture registers. This note gives what you must do at the chip level for the
-engine to work. The ports, formats and registers are in the interface
-specification.
+Iringa-DMC is a hard macro ``iringa_dmc`` in IHP SG13G2 for a 120 MHz core
+clock. It sits between the front end of an MPEG-2 decoder (variable-length
+decoder and inverse quantizer), two ports of the DRAM controller and the AHB
+fabric. It contains six SRAMs and four copies of the hardened lane partition
+``dmc_lane`` (``u_lane0`` to ``u_lane3``). This guide tells you how to place,
+connect, power, clock and test the block. Ports, formats and registers are
+given in the interface specification, and the sizes and budgets are derived
+in the plan.
 
-Resets
-------
-
-The engine has two resets. ``hresetn`` belongs to the fabric and is released on
-an ``hclk`` edge. ``core_rst_n`` belongs to the decoder's core clock domain and
-may be asserted at any time.
-
-The memory return, writeback, command and residual ports carry no tags. A
-return beat is matched to its request by order alone, and the DRAM controller
-matches writeback beats to addresses by order alone. So the far side of each
-of these ports must be reset together with the engine's core domain:
-
-* Connect ``core_rst_n`` so that it also resets the front end's command and
-  residual sources and the two DRAM controller ports that serve the engine.
-  The DRAM controller must drop every read that the engine requested before
-  the reset, and must not deliver any of its return beats after the reset.
-  It must also discard a writeback block of which it has received only the
-  first beat.
-* Hold ``core_rst_n`` low for at least 40 ns (four ``hclk`` cycles). Shorter
-  pulses can be missed by the ``hclk`` side of the register crossing.
-* After a core reset, restart the stream at a picture beat, because every
-  job in flight, the job numbers and the residual indexes are discarded, and
-  the picture registers and ``TBL_VALID`` are cleared. The shift tables keep
-  their contents, but software must set ``TBL_VALID`` again before jobs run.
-* ``hresetn`` alone stops no decoding. A register or table write that was in
-  flight either lands whole or is dropped. Write it again if the AHB
-  transfer did not complete with OKAY.
-
-While the core domain is in reset the engine holds ``cmd_ready``, ``res_ready``,
-``mrd_ready``, ``mrq_valid`` and ``wb_valid`` low, and answers AHB accesses to
-core-side registers with ERROR. ``STATUS`` bit 0 shows when the core domain is
-in reset.
-
-Start-up
---------
-
-1. Release ``hresetn`` and ``core_rst_n``.
-2. For each table word, write ``TBL_SELECT`` (lane mask 0xF and the word
-   index), ``TBL_DATA_LO`` and ``TBL_DATA_HI``. The generator in
-   ``model/shift_table.py`` gives the 64 words.
-3. Write ``TBL_VALID`` = 0xF.
-4. Write ``PIC_STRIDE`` and the ``REF_BASE`` registers of the first picture.
-5. Send the picture beat, then the macroblocks.
-
-Pictures
---------
-
-Write the picture registers of the next picture at any time after the
-previous picture beat was accepted. They take effect at the next picture
-beat, so the last macroblocks of a picture still in the engine keep using
-their own references. A write takes effect for a picture only if its AHB
-transfer completed before the picture beat was accepted, so let software
-finish its register writes before it lets the front end send the picture
-beat.
-
-Reference storage
------------------
-
-Each reduced block takes a 32-byte slot, of which the first 24 bytes hold the
-two 96-bit beats. Blocks of a plane lie in raster order, ``PIC_STRIDE`` blocks
-per luma row and half as many per chroma row. Frame pictures are stored as
-frame blocks. A field picture's prediction reads the reference field at the
-``REF_BASE`` of parity ``s``, so a picture that field pictures will reference must
-also be stored field by field, each field as its own plane. The writeback
-order is the command order, six blocks per macroblock (Y0 to Y3, Cb, Cr), so
-the DRAM controller computes the destination addresses itself.
-
-The front end delivers residuals of field-DCT macroblocks already converted
-to frame blocks, and resolves skipped macroblocks and dual-prime vectors
-before the command port, as the interface specification states.
-
-Clocks and scan
----------------
-
-``core_clk`` and ``hclk`` may run in any phase relation. The engine stops the
-clock of each lane while the lane has no work, so the lanes draw little
-power while the engine is idle.
-
-In scan shift, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
-25 MHz. Every clock gate is forced open and both reset synchronizers are
-bypassed, so the resets are controlled from the pins. The twelve chains are
-split by clock domain and by lane, as the port table shows.
+Figures that only the release run can give are marked "from the release run"
+in the tables below.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels into ``build/handoff``, one
-folder for each level.
+``make views`` writes the views into one folder for each level,
+``build/handoff/iringa_dmc`` and ``build/handoff/dmc_lane``. Both levels come
+from the final database after their ECO round. You need the top's views to
+place the block. The lane's views are for hierarchical timing and for reading
+the partition budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - File
+     - Contents and how it is made
+     - How it is checked
+   * - ``NAME.gds``
+     - Final layout, streamed by the flow with the SRAMs' layout merged in.
+       The top's GDS also contains the four lanes, so you need no other
+       layout.
+     - Sign-off DRC with the kit's decks, LVS and antenna check
+   * - ``NAME.lef``
+     - Abstract written by OpenROAD from the final database. Obstructions are
+       the block's own shapes, not a solid fill, and the supply pins stand on
+       the level's top supply layer (TopMetal2 for the top, TopMetal1 for the
+       lane).
+     - The top's sign-off compares the lane's abstract with the lane's
+       layout. The top's abstract has no level above it to check it.
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - Timing model of each corner, written in a separate session with that
+       corner's extracted parasitics and the clock tree propagated. Port
+       drivers are left out. The clock pins carry the block's insertion delay
+       as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (earliest and
+       latest register).
+     - The top's sign-off times the lanes with the lane's views. The top's
+       views are not read by any check.
+   * - ``NAME.v``
+     - Netlist with the antenna diodes and without fill cells, so that it
+       matches the SPEF
+     - The flat timing check reads netlists written by the same script
+   * - ``NAME_CORNER.spef``
+     - Parasitics that sign-off extracts at each corner
+     - Sign-off's parasitics check (all loaded nets annotated)
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_common.tcl``
+     - Constraints of the functional and scan shift modes
+     - Sign-off's sdc, constrained and exceptions checks
+   * - ``NAME_ports.csv``
+     - Every port with its edge, position, layer and budgets in ns from the
+       mean clock arrival at the level's registers
+     - The writer stops on a port without a budget
+   * - ``dmc_lane_pin_order.csv``
+     - The lane's pin order (see below)
+     - The writer stops on a pin without a side or a port group, and
+       ``make views`` shows it failing on ``scripts/handoff/bad_pins.lef``
+
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C, minimum RC). Every path is timed at slow and at fast,
+with 5% derates on cells and nets, early and late.
+
+The SDC files source ``constraints/NAME_common.tcl`` and the sign-off tool's
+clock arrival helper ``/opt/signoff/sdc.tcl``, so read them from a folder
+that has ``constraints/`` beside it, on a machine with the sign-off tool.
+Before you read them, set the Tcl variable ``clock_tree_built`` to 1, so that
+the clocks are propagated and the budgets count from the mean clock arrival,
+and set ``SIGNOFF_MODE`` in the environment. Only with it do the functional
+files hold ``scan_en`` and ``test_mode`` at 0, because the flow reads the same
+files with ``scan_en`` free.
+
+Lane pin order
+~~~~~~~~~~~~~~
+
+``dmc_lane_pin_order.csv`` is written by ``scripts/handoff/pin_order.py`` from
+the lane's hand-off LEF. Its first line names the generator. It lists each
+signal pin of the lane with its port group, direction, side, layer and the
+centre of its shape (``x_um``, ``y_um``) in the lane's own coordinates, with
+the lower-left corner of the outline at (0, 0). The rows are grouped by port
+group. The ``order`` column numbers the pins clockwise from the south-east
+corner, so along the south edge it counts from east to west. A group is the
+name of the pin for ``core_clk``, ``clk_en``, ``rst_n`` and ``test_mode``, and
+otherwise the prefix before the first underscore (``ref``, ``job``, ``rsd``,
+``out``, ``tbl``, ``scan``).
+
+All lane pins lie on the south edge, alternating Metal2 and Metal4, with
+10 um between groups. From the east end the groups are ``core_clk``,
+``clk_en``, ``ref_``, ``job_``, ``rsd_``, ``out_``, ``tbl_``, ``rst_n`` and the scan
+pins, among which ``test_mode`` stands. In the top, each lane turns this edge
+toward the spine and its east end toward the column between the lanes, where
+the clock trunk runs.
+
+Pins and supplies
+-----------------
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Pins
+     - Layers
+   * - North
+     - Memory read return at the mouth of the north channel. Read request and
+       writeback over the corridors of ``u_lane0`` and ``u_lane1``
+     - Metal2 and Metal4 in the channel, TopMetal1 over the lanes
+   * - West
+     - Command and residual, on the spine's west end
+     - Metal3 and Metal5
+   * - South
+     - Clocks, AHB-Lite, resets and scan. The clocks and most of the others
+       are at the mouth of the south channel, the rest over the corridors of
+       ``u_lane2`` and ``u_lane3``
+     - Metal2 and Metal4 in the channel, TopMetal1 over the lanes
+
+``iringa_dmc_ports.csv`` gives the position of each pin. The supply pins
+``VDD`` and ``VSS`` are TopMetal2 straps, 3.0 um wide, in pairs 10 um apart and
+75.6 um from pair to pair, which run across the die from west to east.
+Connect both nets to them. The SRAMs' supplies are tied to them inside the
+block.
+
+The static IR-drop limit is 3% per rail from the top's supply pins to the
+cells. It is shared between the levels, because a lane's drop adds to the
+top's drop at the lane's supply pins. The drop in your grid up to the top's
+TopMetal2 pins is not part of this budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``NAME.gds``
-     - the final layout
-   * - ``NAME.lef``
-     - the abstract, with the supply pins on the level's top supply layer
-   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
-     - timing views, each written in a session with its corner alone and its
-       corner's extracted parasitics
-   * - ``NAME.v``
-     - the netlist with its antenna diodes, without fill cells
-   * - ``NAME_CORNER.spef``
-     - the parasitics extracted by sign-off at each corner
-   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_common.tcl``
-     - the constraints of both modes, which source the common file from
-       ``constraints/``
-   * - ``NAME_ports.csv``
-     - every port with its edge, position along the edge, layer and its
-       budgets, in ns from the mean clock arrival at the level's registers
+   * - Level
+     - Share per rail
+     - Measured, static, workload power
+   * - ``iringa_dmc``, supply pins to cells and lane pins
+     - 1.5%
+     - from the release run
+   * - ``dmc_lane``, TopMetal1 pins to cells
+     - 1.5%
+     - from the release run
 
-The lane's port budgets are those of its functional constraints: 2.0 ns for
-``ref_*``, 4.0 ns for the other data ports and ``rst_n``, 1.0 ns for
-``clk_en``, and half the period for the scan ports. Its pins are all on its
-south edge, in the order that the CSV file gives.
+Clocks and I/O budgets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 0.25 / 0.05 ns
+   * - ``hclk``
+     - 10 ns (100 MHz)
+     - 40 ns
+     - 0.30 / 0.05 ns
+
+The clocks may run in any phase relation. Register writes, table words and
+status cross between them through a handshake, each crossing path bounded at
+8.333 ns. The engine stops each lane's clock while the lane has no work.
+
+Every port budget counts from the mean clock arrival at the top's registers,
+not from the edge at the clock pin. The top's clock insertion is the delay
+from the ``core_clk`` or ``hclk`` pin to that mean.
+
+.. list-table:: Clock insertion of the top
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean
+     - ``core_clk`` earliest to latest register
+     - ``hclk`` mean
+     - ``hclk`` earliest to latest register
+   * - slow
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - typical
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - fast
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+
+To meet the budgets, your clock must reach the registers that exchange data
+with the engine at the same time as it reaches the top's registers. Deliver
+it to the top's clock pin earlier than to those registers by the mean
+insertion of the table, at each corner. Any skew that remains comes out of
+the budgets. A late clock at your launching register or an early one at your
+capturing register costs setup, one for one. An early launching clock or a
+late capturing clock costs hold, where the budget is 0 ns. A clock tree tool
+that reads the Liberty view balances the pin to its clock tree arcs, which
+bracket the mean, so check the skew that is left against the mean. The
+insertion at slow is about twice that at fast (``core_clk`` 4.29 to 5.50 ns
+at slow and 2.05 to 2.67 ns at fast in run T8), so a tree balanced at slow
+must be checked again at fast.
+
+.. list-table:: Functional budgets of the top, ns from the mean clock arrival
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, max
+     - Output, max
+   * - ``mrd_valid``, ``mrd_data``
+     - ``core_clk``
+     - 4.5
+     -
+   * - ``mrd_ready``
+     - ``core_clk``
+     -
+     - 4.2
+   * - ``mrq_ready``, ``wb_ready``
+     - ``core_clk``
+     - 4.5
+     -
+   * - ``mrq_valid``, ``mrq_addr``, ``wb_valid``, ``wb_last``, ``wb_data``
+     - ``core_clk``
+     -
+     - 4.2
+   * - ``cmd_*``, ``res_*``
+     - ``core_clk``
+     - 3.0
+     - 3.0
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 4.5
+     - 4.5
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``core_clk``
+     - 4.167
+     - 4.167
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``hclk``
+     - 5.0
+     - 5.0
+
+An input budget is the time that your side may take from the mean clock
+arrival to valid data at the pin. An output budget is the time that your side
+needs from the pin to its capturing register, setup included. All minimums
+are 0 ns, so an input must not change before the mean clock arrival, and an
+output may change right after it. In scan shift each port has 10 ns, a
+quarter of the period. ``core_rst_n`` has no budget. Sign-off bounds its paths to the
+synchronizers at 8.333 ns and checks no hold from it. ``scan_en`` and
+``test_mode`` are static and held at 0 in functional mode.
+
+The budgets assume that each input, the clocks included, is driven by an
+``sg13g2_buf_4`` or stronger and that each output drives at most 20 fF.
+
+Resets and start-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Minimum length
+     - Behavior
+   * - ``core_rst_n``
+     - 40 ns (four ``hclk`` cycles)
+     - Asserted at any time, released through a two-stage synchronizer.
+       Clears the core domain and the lanes. After it rises, allow eight
+       ``core_clk`` cycles before the first command, so that ``TBL_VALID`` is
+       writable.
+   * - ``hresetn``
+     - 40 ns
+     - Synchronous to ``hclk``, timed with recovery and removal. Clears the
+       AHB slave, which takes a transfer in the first ``hclk`` cycle after
+       ``hresetn`` rises.
+
+Each reset reaches the other clock domain through a synchronizer, and 40 ns
+covers two ``hclk`` edges there. The lane's ``rst_n`` is the top's synchronized
+core reset, so you do not drive it.
+
+The memory return, writeback, command and residual ports carry no tags, so
+the far side of each must be reset with the engine's core domain:
+
+* Connect ``core_rst_n`` so that it also resets the front end's command and
+  residual sources and the two DRAM controller ports that serve the engine.
+* The DRAM controller must drop all reads requested before the reset and
+  deliver none of its return beats after it, and must discard a writeback
+  block of which it has received only the first beat.
+* After a core reset, restart the stream at a picture beat. The shift tables
+  keep their contents, but software must set ``TBL_VALID`` again.
+
+To start the engine:
+
+1. Release ``hresetn`` and ``core_rst_n``.
+2. For each of the 64 table words, write ``TBL_SELECT`` (lane mask 0xF and the
+   word index), ``TBL_DATA_LO`` and ``TBL_DATA_HI``. ``model/shift_table.py``
+   generates the words.
+3. Write ``TBL_VALID`` = 0xF.
+4. Write ``PIC_STRIDE`` and the ``REF_BASE`` registers of the first picture.
+5. Send the picture beat, then the macroblocks.
+
+Picture registers written before a picture beat is accepted apply to that
+picture. Each reduced block takes a 32-byte slot in
+DRAM, in raster order, and the DRAM controller computes the writeback
+addresses from the command order, six blocks per macroblock.
+
+Test modes and scan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_rst_n``, ``hresetn``
+     - Clocks
+     - Constraints
+   * - Functional
+     - 0
+     - 0
+     - free
+     - 120 MHz and 100 MHz
+     - ``NAME_func.sdc``
+   * - Scan shift
+     - 1
+     - 1
+     - held at 1
+     - both 25 MHz
+     - ``NAME_shift.sdc``
+   * - Scan capture
+     - 0
+     - 1
+     - held at 1
+     - up to the functional clocks
+     - none
+
+In shift all clock gates are forced open and both reset synchronizers are
+bypassed, so the resets act straight from the pins. Hold ``core_rst_n`` and
+``hresetn`` high through shift and capture, because neither mode's
+constraints time the reset paths that ``test_mode`` opens. Capture uses the
+functional paths, which the functional constraints time at 120 MHz.
+
+Scan is full, and each chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Clock
+     - Flip-flops each (run T6)
+   * - 0 to 7
+     - lane ``n`` holds chains ``2n`` and ``2n + 1``
+     - ``core_clk``
+     - 2,378 or 2,379
+   * - 8 to 10
+     - the top
+     - ``core_clk``
+     - 2,585
+   * - 11
+     - the top
+     - ``hclk``
+     - 132
+
+Layers and routing over the block
+---------------------------------
+
+The top routes signals on Metal2 to TopMetal1 and carries its grid on
+TopMetal1 and TopMetal2. Over the block, route only on TopMetal2 between its
+supply straps, and keep all lower layers blocked over the whole outline. The
+abstract gives the top's shapes on those layers, with gaps between them,
+but the top needs that room for its wires.
+
+Inside the block each lane routes on Metal1 to Metal5 and has its supply pins
+on TopMetal1, as straps 2.2 um wide and 75.6 um apart for each net. A
+corridor 460 um wide along each lane's inner edge has no TopMetal1 straps,
+and the top's read request and writeback pins and some of its south pins
+cross the lanes there. A TopMetal1 wire takes every other 2.28 um track, so a corridor holds
+460 / 4.56 = 100 crossings against 67 in the busiest. The top also crosses
+between the lane's straps, which the lane's abstract leaves open. The top's
+global router is kept off the lanes' Metal2 and Metal3 beyond a 10 um strip
+along their port edge and takes the lanes' Metal5 shapes as its
+obstructions. Over the lanes the top's wires run on Metal4, Metal5 and
+TopMetal1.
+
+Partition budgets
+-----------------
+
+The lane's port budgets are the top's share of each path across the lane
+boundary, counted from the mean clock arrival at the lane's registers. The
+lane keeps the rest of the period less 0.25 ns of uncertainty. The top
+clocks each lane's ``core_clk`` pin early by the lane's insertion delay, so
+that lane and top registers line up. The table below compares each budget
+with the top's side of the same paths in the top's flat timing
+(``make flat-timing``, which reads the final netlists and parasitics of both
+levels with the clocks propagated).
+
+.. list-table:: Lane budgets in functional mode, ns
+   :header-rows: 1
+   :widths: 24 7 9 9 13 13 12 13
+
+   * - Ports
+     - Dir
+     - Budget, max
+     - Lane keeps
+     - Top's side, slow
+     - Setup margin
+     - Top's side, fast
+     - Hold margin
+   * - ``ref_*``
+     - in
+     - 2.0
+     - 6.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``job_valid``, ``job_data``
+     - in
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``job_ready``
+     - out
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``rsd_req_ready``, ``rsd_valid``, ``rsd_data``
+     - in
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``rsd_req_valid``, ``rsd_req_index``
+     - out
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``out_ready``
+     - in
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``out_valid``, ``out_job``, ``out_last``, ``out_data``
+     - out
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``tbl_*``
+     - in
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``rst_n``
+     - in
+     - 4.0
+     - 4.08
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``clk_en``
+     - in
+     - 1.0
+     - 7.08 less the lane's insertion
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 4.167
+     - 3.92
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+   * - ``scan_out``
+     - out
+     - 4.167
+     - 3.92
+     - from the release run
+     - from the release run
+     - from the release run
+     - from the release run
+
+All minimum budgets are 0 ns, and in scan shift each port has 10 ns. Sign-off
+of the lane drives each input with an ``sg13g2_buf_4``, loads each output with
+180 fF (the longest wire that a lane output drives in the top, in run T8) and
+gives ``core_clk`` a 0.25 ns edge.
+
+The top's side of a path is its part outside the lane, counted from the mean
+clock arrival at the lane's registers. For an input it is the latest arrival
+of the data at the lane pin at slow and the earliest at fast. For an output
+it is the longest path from the lane pin to the top's capturing register at
+slow, with that register's setup, the clock uncertainty and its clock's
+offset from the mean. At fast it is the shortest such path less the
+register's hold requirement and offset. The setup margin is the budget less
+the top's side at slow, and the hold margin is the top's side at fast, since
+the minimum budget is 0 ns. ``clk_en`` ends in the clock-gating check
+of the lane's root gate, whose clock arrives about one lane insertion delay
+before the lane's registers, so the lane's share of that path shrinks by
+that delay and the top must keep to its 1.0 ns.

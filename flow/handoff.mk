@@ -14,6 +14,17 @@ handoff-lane: $(LANE_ECO)/stamps/views.done
 	@mkdir -p $(HANDOFF)/dmc_lane
 	cp $(LANE_ECO_RESULTS)/6_final.gds $(HANDOFF)/dmc_lane/dmc_lane.gds
 	cp $(LANE_ECO_VIEWS)/dmc_lane.lef $(LANE_ECO_VIEWS)/dmc_lane_*.lib $(HANDOFF)/dmc_lane/
+	$(PYTHON) scripts/handoff/pin_order.py --lef $(HANDOFF)/dmc_lane/dmc_lane.lef --macro dmc_lane \
+	  --out $(HANDOFF)/dmc_lane/dmc_lane_pin_order.csv
+	@echo "handoff: the pin order must fail on scripts/handoff/bad_pins.lef"
+	@mkdir -p $(HANDOFF)/checks
+	status=0; $(PYTHON) scripts/handoff/pin_order.py --lef scripts/handoff/bad_pins.lef --macro dmc_lane \
+	  --out $(HANDOFF)/checks/bad_pin_order.csv > $(HANDOFF)/checks/bad_pin_order.txt || status=$$?; \
+	  cat $(HANDOFF)/checks/bad_pin_order.txt; test $$status -eq 1
+	grep -q "^pin order: FAIL ref_valid: touches no edge" $(HANDOFF)/checks/bad_pin_order.txt
+	grep -q "^pin order: FAIL clk_en: touches the south and west edges" $(HANDOFF)/checks/bad_pin_order.txt
+	grep -q "^pin order: FAIL dbg_probe: belongs to none of the port groups" $(HANDOFF)/checks/bad_pin_order.txt
+	test ! -e $(HANDOFF)/checks/bad_pin_order.csv
 	NETLIST_ODB=$(LANE_ECO_RESULTS)/6_final.odb NETLIST_FILE=$(HANDOFF)/dmc_lane/dmc_lane.v \
 	  openroad -no_init -no_splash -exit scripts/flat_timing/write_netlist.tcl
 	for spef in $(LANE_ECO_EXTRACT)/parasitics/*.spef; do \
