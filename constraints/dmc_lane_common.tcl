@@ -19,9 +19,8 @@ set_max_transition 1.0 [current_design]
 # Port drivers and loads
 # Views of the block leave the drivers out: write_timing_model would add the
 # clock port's driver to every arc of the model.
-# The clock arrives from the top's tree with the slew of a leaf of it: at
-# most 150 ps at typical by the clock slew limit, 250 ps taken at the slow
-# corner.
+# The clock arrives from the top's tree, whose branch to each pair of lanes
+# is driven by an sg13g2_buf_16, so that cell drives core_clk here.
 # Outputs carry the loads that they see in the top: the wire to the top's
 # port buffer or first register in the band, up to about 180 fF on the
 # longest in run T8, so every output is sized for 180 fF.
@@ -33,6 +32,6 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
     }
   }
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven
-  set_input_transition 0.25 [get_ports core_clk]
+  set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports core_clk]
 }
 set_load 0.180 [all_outputs]

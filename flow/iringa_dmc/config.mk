@@ -84,6 +84,7 @@ export SCAN_CHAINS = core_clk:8,9,10 hclk:11
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 # The global-placement hook shares tie cells, one per 32 tied pins at most

@@ -13,11 +13,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # the hclk tree and the gated nets. post_cts.tcl sets the chains' lengths so
 # that the top's registers meet the lanes' registers and the memories lead
 # them by CLOCK_MEMORY_EARLY_NS, then reads the SDC against the built tree
-# and repairs in place of the stock repair.
+# and repairs in place of the stock repair. The starting lengths are those
+# that a trial of run T9 settled on: 2 stages of about 0.23 ns and 7 of about
+# 0.14 ns at the slow corner.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export CLOCK_PAD_STAGES = 16
-export CLOCK_MEMORY_PAD_STAGES = 10
+export CLOCK_PAD_STAGES = 2
+export CLOCK_MEMORY_PAD_STAGES = 7
 export CLOCK_MEMORY_EARLY_NS = 0.8
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

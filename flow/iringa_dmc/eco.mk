@@ -12,7 +12,7 @@ TOP_ECO_ORFS := $(TOP_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
 TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) flow/common/eco_round.tcl flow/common/eco_rounds.py \
   flow/common/restore_obstructions.tcl flow/common/macro_obstructions.tcl flow/iringa_dmc/eco.mk \
-  flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl $(TOP_SDC)
+  flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/legalize_reach.tcl $(TOP_SDC)
 
 # Content stamp of the rounds' inputs, beside the routed database's
 .PHONY: top-eco-stamp-force

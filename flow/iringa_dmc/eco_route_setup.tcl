@@ -12,3 +12,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(TOP_FLOW)/close_lanes.tcl
 close_lanes {Metal2 Metal3} 10
 close_lane_straps TopMetal1
+
+# Reach the rows from over the lanes
+source $::env(TOP_FLOW)/legalize_reach.tcl

@@ -136,6 +136,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set top_length [top_change_chain clk_pad $top_change]
   set memory_length [top_change_chain clk_memory_pad $memory_change]
   puts "Post-CTS: top chain to $top_length stages, memory chain to $memory_length"
+
+  # Tell the timer and the resizer that the netlist changed
+  # A repair after cells were destroyed in the database alone crashed in
+  # repair_design on a stale pin (run T9).
+  sta::network_changed
   detailed_placement
   estimate_parasitics -placement
 }

@@ -1,5 +1,12 @@
 # Top hook after global placement
 
+# Give the columns' mouths their rows back
+set block [ord::get_db_block]
+foreach row $::mouth_rows {
+  odb::dbRow_create $block {*}$row
+}
+puts "Columns: [llength $::mouth_rows] rows of the mouths restored for port buffers and repeaters"
+
 # Stitch the top's own scan chains
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 

@@ -19,6 +19,8 @@ set_global_routing_layer_adjustment Metal5 0.10
 # supply pins (run T8).
 set_global_routing_layer_adjustment TopMetal1 0.55
 
+source $::env(TOP_FLOW)/legalize_reach.tcl
+
 # Buffers at the lanes' long outputs and at bare input ports
 # Placed in front of the pins before the diodes, so that each new buffer gets
 # the diode that a gate driven by a lane gets; block_antennas.tcl legalizes

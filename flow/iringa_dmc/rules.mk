@@ -28,13 +28,13 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/post_floorplan
   flow/iringa_dmc/pins.tcl flow/iringa_dmc/rows.tcl flow/iringa_dmc/pdn.tcl flow/iringa_dmc/trim_grid.tcl flow/common/scan_replace.tcl \
   flow/common/clock_gate_test_enable.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl \
   flow/common/routing_view.py flow/common/macro_obstructions.tcl
-TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/post_global_place.tcl \
+TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iringa_dmc/post_global_place.tcl \
   flow/iringa_dmc/post_detail_place.tcl flow/common/scan_stitch.tcl flow/common/tie_share.tcl
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/pre_cts.tcl \
   flow/iringa_dmc/post_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl flow/iringa_dmc/port_buffers.tcl \
-  flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/pre_detail_route.tcl
+  flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/pre_detail_route.tcl flow/iringa_dmc/legalize_reach.tcl
 TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   $(wildcard build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.gds)
 
