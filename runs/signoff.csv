@@ -1,22 +1,22 @@
 name,figure,value
 dmc_lane,bench_cmd_ready_after_reset_cycles,4
-dmc_lane,bench_idle_end_ns,42485.8
-dmc_lane,bench_idle_start_ns,18486.8
+dmc_lane,bench_idle_end_ns,42494.1
+dmc_lane,bench_idle_start_ns,18495.1
 dmc_lane,bench_mblocks_per_s,2.925
-dmc_lane,bench_workload_end_ns,220870
-dmc_lane,bench_workload_start_ns,37277.7
-dmc_lane,cell_area_um2,639298
+dmc_lane,bench_workload_end_ns,220879
+dmc_lane,bench_workload_start_ns,37286
+dmc_lane,cell_area_um2,660362
 dmc_lane,core_area_um2,1.48768e+06
 dmc_lane,die_area_um2,1.53042e+06
 dmc_lane,excepted_endpoints,0
 dmc_lane,exceptions,4
-dmc_lane,hold_slack_ns,0.001667
+dmc_lane,hold_slack_ns,0.120606
 dmc_lane,period_ns,8.333
-dmc_lane,power_mw,41.5184
-dmc_lane,setup_slack_ns,0.048223
+dmc_lane,power_mw,41.6938
+dmc_lane,setup_slack_ns,0.290791
 dmc_lane,synth_cells,30648
 dmc_lane,timed_endpoints,20852
-dmc_lane,wire_length_um,2.06595e+06
+dmc_lane,wire_length_um,2.07318e+06
 iringa_dmc,bench_cmd_ready_after_reset_cycles,4
 iringa_dmc,bench_idle_end_ns,42485.8
 iringa_dmc,bench_idle_start_ns,18486.8

@@ -49,12 +49,14 @@ proc eco_report {title} {
 }
 eco_report "before the round, with sign-off's parasitics"
 
-# Pins and places of every net before the edits
+# Pins, places and masters of every net before the edits
+# A resized cell's pins stand elsewhere, so its nets are routed again even
+# where it keeps its place.
 proc eco_net_signature {net} {
   set items {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend items [$bterm getName]
@@ -144,6 +146,9 @@ puts "eco: [llength $violating] nets in the last routing violations: $violating"
 # before it.
 eco_snapshot
 eco_open_route
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  source $::env(ECO_EDITS_TCL)
+}
 set held {}
 if {[info exists ::env(ECO_HELD_PORTS)] && $::env(ECO_HELD_PORTS) ne ""} {
   set held [get_ports $::env(ECO_HELD_PORTS)]

@@ -94,7 +94,8 @@ def main():
     print(f"eco: start {start_figures}", flush=True)
 
     # Repair, route and judge each round
-    for number in range(1, args.rounds + 1):
+    rounds = args.rounds if rank(start_figures, args.setup_target, args.hold_target) != (0, 0) else 0
+    for number in range(1, rounds + 1):
         variant = f"{args.final}{number}"
         results = root / variant
         if results.exists():
@@ -107,8 +108,10 @@ def main():
         status = run(f"{orfs} run RUN_SCRIPT={Path('flow/common/eco_round.tcl').resolve()} RUN_LOG_NAME_STEM=6_0_eco "
                      f"ECO_START_ODB={(start / '6_final.odb').resolve()} ECO_PARASITICS={parasitics} "
                      f"{args.round_vars}", log)
+        # Take the round's database as it is for the measurement; only the kept
+        # one goes through the final stage.
         if status == 0:
-            status = run(f"{orfs} do-6_report", log)
+            shutil.copy(results / "6_1_fill.odb", results / "6_final.odb")
         if status != 0:
             table.append((number, variant, None, "failed"))
             print(f"eco: round {number} failed; see {log}", flush=True)
@@ -121,6 +124,9 @@ def main():
             break
         candidates.append((rank(figures, args.setup_target, args.hold_target), number, results, figures))
         start, start_figures, start_round = results, figures, number
+        if rank(figures, args.setup_target, args.hold_target) == (0, 0):
+            print(f"eco: round {number} leaves nothing to repair", flush=True)
+            break
 
     # Choose the best database
     # A round whose slack held but whose slew or capacitance came out worse

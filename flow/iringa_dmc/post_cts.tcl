@@ -79,7 +79,7 @@ proc top_change_chain {name change} {
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_$suffix]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_$suffix]
+      set net [odb::dbNet_create $block ${name}_${suffix}_net]
       $net setSigType CLOCK
       set input [$first findITerm A]
       $input disconnect

@@ -11,8 +11,11 @@ proc top_clock_buffer {name master_name x y} {
   return $inst
 }
 
+# Name each net apart from the buffer that drives it
+# A net named like an instance made sign-off's parasitics ambiguous, and 12
+# such nets went unannotated (run T9).
 proc top_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

@@ -1,0 +1,84 @@
+# Clock edits of a top ECO round
+
+# Strengthen the drivers of slow clock nets
+# The pad chains end on an sg13g2_buf_4, which drives the tree builder's
+# first level across the spine (2.06 ns at its inputs at the slow corner in
+# run T9), and some gated nets hang straight on a clock gate's weak output.
+# A buffer that drives a clock net with over 0.2 ns at a sink at any corner
+# becomes an sg13g2_buf_16, and a clock gate in that place gets an
+# sg13g2_buf_8 behind it. Where an sg13g2_buf_16 already drives over 0.5 ns
+# at its sinks, its net is split by a second one at the sinks' centre; the
+# tree builder ran some first-level branches 2.5 mm from a buffer in the
+# south column (run T9). The round then legalizes and routes them.
+set block [ord::get_db_block]
+set clock_limit 0.2
+set split_limit 0.5
+set split 0
+report_worst_slack -max -digits 3
+set resized 0
+set buffered 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set is_buffer [expr {[regexp {^sg13g2_buf_[0-9]+$} $master] && [string match clk* [$inst getName]]}]
+  set is_gate [string match sg13g2_*lgcp* $master]
+  if {!$is_buffer && !$is_gate} continue
+  set out_pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+  if {![llength $out_pin]} {
+    error "eco: no timing pin for [$inst getName]"
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $out_pin] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $clock_limit} continue
+  if {$is_buffer && $master eq "sg13g2_buf_16" && $worst > $split_limit} {
+    set sum_x 0
+    set sum_y 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend sinks $iterm
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    set name eco_clock_repeater_$split
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set far_net [odb::dbNet_create $block ${name}_out]
+    $far_net setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+    puts [format "eco: %s at the sinks of %s, %.3f ns at its sinks" $name [$net getName] $worst]
+    incr split
+  } elseif {$is_buffer && $master ne "sg13g2_buf_16"} {
+    puts [format "eco: %s (%s) to sg13g2_buf_16, %.3f ns at its sinks" [$inst getName] $master $worst]
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+    incr resized
+  } elseif {$is_gate} {
+    set name eco_gate_buffer_$buffered
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set gate_net [odb::dbNet_create $block ${name}_in]
+    $gate_net setSigType CLOCK
+    $driver disconnect
+    $driver connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s behind %s, %.3f ns at its sinks" $name [$inst getName] $worst]
+    incr buffered
+  }
+}
+global_connect
+puts "eco: $resized clock buffers resized, $split clock nets split, $buffered clock gates buffered"
