@@ -1,213 +1,271 @@
-# Clock insertion delay and skew
+# Clock tree of one corner
 
 set started [clock seconds]
-source [file join [file dirname [file dirname [file normalize [info script]]]] flat_timing flat_design.tcl]
-set clocks [setting FLAT_CLOCKS]
+
+proc stop {reason} {
+  puts "ERROR: $reason"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    stop "$name is not set"
+  }
+  return $default
+}
+
+set odb [setting CLOCK_TREE_ODB]
+set corner [setting CLOCK_TREE_CORNER]
+set out [setting CLOCK_TREE_OUT]
+set spef [setting CLOCK_TREE_SPEF none]
+set lane_views [setting CLOCK_TREE_LANE_VIEWS none]
+file mkdir $out
+
+# Pick the corner's views
+switch $corner {
+  slow {
+    set cell_view sg13g2_stdcell_slow_1p08V_125C
+    set sram_view slow_1p08V_125C
+  }
+  typ {
+    set cell_view sg13g2_stdcell_typ_1p20V_25C
+    set sram_view typ_1p20V_25C
+  }
+  fast {
+    set cell_view sg13g2_stdcell_fast_1p32V_m40C
+    set sram_view fast_1p32V_m55C
+  }
+  default {
+    stop "unknown corner $corner, expected slow, typ or fast"
+  }
+}
+
+# Read the corner's Liberty
+# The top reads each lane through the lane's timing view of the corner, as
+# sign-off does.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty [list $kit/sg13g2_stdcell/lib/$cell_view.lib]
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  lappend liberty $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
+}
+if {$lane_views ne "none"} {
+  lappend liberty $lane_views/dmc_lane_$corner.lib
+}
+foreach file $liberty {
+  if {![file exists $file]} {
+    stop "missing Liberty $file"
+  }
+  puts "clock tree: reading [file tail $file]"
+  read_liberty $file
+}
+
+# Read the database
+if {![file exists $odb]} {
+  stop "missing database $odb"
+}
+puts "clock tree: reading $odb"
+read_db $odb
+set block [ord::get_db_block]
+set design [$block getName]
+set macro_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_masters [$master getName]
+    }
+  }
+}
+set lane_cells [get_cells -quiet -hierarchical -filter "ref_name == dmc_lane" *]
+set lanes [lsort [lmap inst $lane_cells {get_full_name $inst}]]
+if {$design eq "iringa_dmc" && $lane_views eq "none"} {
+  stop "the top needs CLOCK_TREE_LANE_VIEWS for its lanes"
+}
+
+# Read the corner's parasitics
+# A folder holds sign-off's extraction, one file a corner. Without a SPEF
+# the wires are estimated from placement and the figures are estimates.
+if {[file isdirectory $spef]} {
+  set found [glob -nocomplain -directory $spef ${corner}_*.spef]
+  if {[llength $found] != 1} {
+    stop "expected one ${corner}_*.spef in $spef, found [llength $found]"
+  }
+  set spef [lindex $found 0]
+}
+if {$spef eq "none"} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+} else {
+  if {![file exists $spef]} {
+    stop "missing SPEF $spef"
+  }
+  puts "clock tree: reading $spef"
+  set log $out/read_spef.txt
+  sta::redirect_file_begin $log
+  set failed [catch {read_spef $spef} message]
+  sta::redirect_file_end
+  if {$failed} {
+    stop "reading $spef: $message"
+  }
+  # Stop on any name that the database lacks, since OpenSTA drops the node
+  # and every resistor and capacitor on it. A net named as an instance does
+  # this: its inner nodes (net:1) read as pins of that instance.
+  set handle [open $log]
+  set unmatched [lsearch -all -inline [split [read $handle] \n] "*not found*"]
+  close $handle
+  if {[llength $unmatched]} {
+    stop "[llength $unmatched] names of $spef are not in the database, such as [lrange $unmatched 0 2]"
+  }
+  set parasitics $spef
+}
 
 # Read the functional constraints against the built tree
-switch $design {
-  iringa_dmc { set sdc constraints/iringa_dmc_func.sdc }
-  dmc_lane { set sdc constraints/dmc_lane_func.sdc }
-}
+# The port budgets then count from the mean clock arrival at the level's own
+# registers, as in sign-off.
+set sdc constraints/${design}_func.sdc
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 puts "clock tree: reading $sdc"
-read_constraints $sdc
+set log $out/read_sdc.txt
+sta::redirect_file_begin $log
+set failed [catch {read_sdc $sdc} message]
+sta::redirect_file_end
+set handle [open $log]
+set unmatched [lsearch -all -inline -regexp [split [read $handle] \n] {not found}]
+close $handle
+if {$failed} {
+  stop "reading $sdc: $message"
+}
+if {[llength $unmatched]} {
+  stop "$sdc names objects that $design lacks: [join [lrange $unmatched 0 4] {; }]"
+}
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_propagated_clock [all_clocks]
 
-# Time the design for early and late arrivals
+# Check the annotation
+# A loaded driver without parasitics would time its net as a bare pin.
+if {$spef ne "none"} {
+  set annotation_file $out/annotation.txt
+  report_parasitic_annotation -report_unannotated > $annotation_file
+  set handle [open $annotation_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set unannotated {}
+  foreach line $lines {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      stop "no pin $name from $annotation_file"
+    }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {$loads} {
+      lappend unannotated $name
+    }
+  }
+  puts "clock tree: [llength $unannotated] loaded drivers without parasitics"
+  if {[llength $unannotated]} {
+    stop "[llength $unannotated] loaded drivers lack parasitics, such as [lrange $unannotated 0 4]"
+  }
+}
+
+# Time the design
+puts "clock tree: timing $design at the $corner corner"
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# Sort the sinks by clock, level and kind
-# Every register and SRAM clock pin is a sink, and a clock gate is not. A
-# sink belongs to the lane whose instance holds it, otherwise to the top.
-set core_pins [all_registers -clock core_clk -clock_pins]
-set fabric_pins {}
-if {$design eq "iringa_dmc"} {
-  set fabric_pins [all_registers -clock hclk -clock_pins]
-}
-foreach pin $core_pins {
-  set clock_of($pin) core_clk
-}
-set problems {}
-foreach pin $fabric_pins {
-  if {[info exists clock_of($pin)]} {
-    lappend problems "[get_full_name $pin] is clocked by both core_clk and hclk"
+# Gather the sinks by group
+# The kit's integrated clock gates are sg13g2_lgcp_1 and sg13g2_slgcp_1, and
+# all_registers leaves them out.
+set own_group [expr {$design eq "iringa_dmc" ? "top registers" : "registers"}]
+set sinks {}
+# all_registers also returns each lane's core_clk, which has its own group.
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [$pin instance] ref_name]
+  if {$master eq "dmc_lane"} continue
+  if {$master in $macro_masters} {
+    lappend sinks [list "SRAM clock pins" SRAM $pin]
+  } else {
+    lappend sinks [list $own_group flip-flop $pin]
   }
-  set clock_of($pin) hclk
 }
-set unclocked {}
-set sinks [dict create]
-set macros [dict create]
-foreach pin [all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  if {![info exists clock_of($pin)]} {
-    lappend unclocked $name
-    continue
-  }
-  set owner [lindex [split $name /] 0]
-  if {$owner ni $lanes} {
-    set owner top
-  }
-  set cell [get_property [$pin instance] ref_name]
-  set kind [expr {[string match RM_IHPSG13_* $cell] ? "sram" : "register"}]
-  if {$kind eq "sram"} {
-    dict set macros $owner [get_full_name [$pin instance]] $cell
-  }
-  dict lappend sinks [list $clock_of($pin) $owner $kind] $pin
-}
-if {[llength $unclocked]} {
-  lappend problems "register clock pins without a clock: [llength $unclocked], such as [lrange $unclocked 0 4]"
-}
-
-# Check the SRAM count of each level
-set lane_macros {RM_IHPSG13_1P_512x64_c2_bm_bist 2 RM_IHPSG13_1P_64x64_c2_bm_bist 1}
-if {$design eq "iringa_dmc"} {
-  set expected [dict create top {RM_IHPSG13_2P_512x32_c2_bm_bist 6}]
-  foreach lane $lanes {
-    dict set expected $lane $lane_macros
-  }
-} else {
-  set expected [dict create top $lane_macros]
-}
-dict for {owner wanted} $expected {
-  set found [dict create]
-  if {[dict exists $macros $owner]} {
-    dict for {inst cell} [dict get $macros $owner] {
-      dict incr found $cell
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+  foreach pin [get_pins -of_objects $gate] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend sinks [list $own_group "clock gate" $pin]
     }
   }
-  if {[lsort -stride 2 $found] ne [lsort -stride 2 $wanted]} {
-    lappend problems "$owner has SRAMs {$found} on the clock, expected {$wanted}"
+}
+foreach lane $lane_cells {
+  set port [lsearch -all -inline -not -exact [lmap pin [get_pins -of_objects $lane] {
+    expr {[get_property $pin lib_pin_name] eq "core_clk" ? $pin : ""}
+  }] ""]
+  if {[llength $port] != 1} {
+    stop "[get_full_name $lane] has no core_clk pin"
   }
+  lappend sinks [list "lane clock ports" "lane port" [lindex $port 0]]
 }
 
-# Insertion delay of a sink
-# Each pin's latency lies midway between its early and late arrival, as the
-# port budgets count it, and is measured from the clock's edge at its port.
-proc insertion {pin} {
+# Write every sink's latency and slew
+# Latency is the rising arrival less the clock's edge, early and late, with
+# 5% derate. Slew is the larger of rise and fall at the pin.
+set handle [open $out/pins.csv w]
+puts $handle "group,kind,pin,clock,early_ns,late_ns,slew_ps"
+set unreached 0
+foreach sink $sinks {
+  lassign $sink group kind pin
   set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL"} {
-      return ""
+  set clocks [lsort -unique [lmap clock [get_property $pin clocks] {sta::get_name $clock}]]
+  set early ""
+  set late ""
+  if {[llength $clocks] == 1} {
+    set edge [[sta::find_clock [lindex $clocks 0]] time rise]
+    set times {}
+    foreach side {min max} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      lappend times [expr {$path eq "NULL" ? "" : [format %.4f [sta::time_sta_ui [expr {[$path arrival] - $edge}]]]}]
     }
-    lappend times [expr {[$path arrival] - [[$path start_path] arrival]}]
+    lassign $times early late
   }
-  return [sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times 1]) / 2}]]
-}
-
-set latency [dict create]
-set unreached {}
-dict for {key pins} $sinks {
-  foreach pin $pins {
-    set time [insertion $pin]
-    if {$time eq ""} {
-      lappend unreached [get_full_name $pin]
-      continue
-    }
-    dict set latency $pin $time
+  if {$late eq ""} {
+    incr unreached
   }
-}
-if {[llength $unreached]} {
-  lappend problems "sinks without an arrival: [llength $unreached], such as [lrange $unreached 0 4]"
-}
-
-# Sets of sinks
-proc gather {clock owners kinds} {
-  set pins {}
-  dict for {key members} $::sinks {
-    lassign $key sink_clock owner kind
-    if {$sink_clock eq $clock && $owner in $owners && $kind in $kinds} {
-      set pins [concat $pins $members]
-    }
-  }
-  return $pins
-}
-
-set sets {}
-if {$design eq "iringa_dmc"} {
-  set levels [concat top $lanes]
-  lappend sets "core_clk, top registers" [gather core_clk top register]
-  lappend sets "core_clk, top SRAM clock pins" [gather core_clk top sram]
-  lappend sets "core_clk, lane registers" [gather core_clk $lanes register]
-  lappend sets "core_clk, lane SRAM clock pins" [gather core_clk $lanes sram]
-  lappend sets "core_clk, all SRAM clock pins" [gather core_clk $levels sram]
-  lappend sets "core_clk, all sinks" [gather core_clk $levels {register sram}]
-  foreach lane $lanes {
-    lappend sets "core_clk, $lane registers" [gather core_clk $lane register]
-    lappend sets "core_clk, $lane SRAM clock pins" [gather core_clk $lane sram]
-    lappend sets "core_clk, $lane together" [gather core_clk $lane {register sram}]
-  }
-  lappend sets "hclk, registers" [gather hclk top register]
-} else {
-  lappend sets "core_clk, lane registers" [gather core_clk top register]
-  lappend sets "core_clk, lane SRAM clock pins" [gather core_clk top sram]
-  lappend sets "core_clk, lane together" [gather core_clk top {register sram}]
-}
-
-# Report each set
-set title "Clock insertion delay and spread, $design at the $corner corner"
-set notes [list "Parasitics: [expr {[llength $parasitics] ? [join $parasitics {; }] : {none, wires have no delay}}]"]
-if {![llength $parasitics] || [string match *estimated* $parasitics] || [string match "*none for the*" $parasitics]} {
-  lappend notes "The figures are estimates, since the wires' delays are missing or estimated from placement."
-}
-if {$design eq "iringa_dmc" && $clocks ne "propagated"} {
-  lappend notes "The top has no clock tree yet, so arrivals from the core_clk port cross its unbuffered net and only the spread within each lane means anything."
-}
-lappend notes "Latency is midway between the early and late arrival at each sink, with 5% derate, and the spread is max minus min."
-lappend notes "No limit on insertion delay or skew is given in the plan, so the figures are reported and not judged."
-set lines [concat [list $title] $notes [list [format "%-36s %6s %8s %8s %8s %8s" set sinks "min ns" "mean ns" "max ns" "spread"]]]
-set rows {}
-foreach {label pins} $sets {
-  set values {}
-  set earliest ""
-  set latest ""
-  foreach pin $pins {
-    if {![dict exists $latency $pin]} continue
-    set time [dict get $latency $pin]
-    lappend values $time
-    if {$earliest eq "" || $time < [dict get $latency $earliest]} { set earliest $pin }
-    if {$latest eq "" || $time > [dict get $latency $latest]} { set latest $pin }
-  }
-  if {![llength $values]} {
-    lappend problems "no sinks in the set $label"
-    continue
-  }
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  lappend lines [format "%-36s %6d %8.3f %8.3f %8.3f %8.3f" $label [llength $values] $low $mean $high [expr {$high - $low}]]
-  lappend rows [list $design $corner $label [llength $values] [format %.3f $low] [format %.3f $mean] \
-    [format %.3f $high] [format %.3f [expr {$high - $low}]] [get_full_name $earliest] [get_full_name $latest]]
-  if {[string match "*all sinks" $label] || $label in {"hclk, registers" "core_clk, lane together"}} {
-    lappend lines "    earliest [get_full_name $earliest], latest [get_full_name $latest]"
-  }
-}
-
-# Write the table
-set handle [open $out/clock_tree.csv w]
-puts $handle "design,corner,set,sinks,min_ns,mean_ns,max_ns,spread_ns,earliest,latest"
-foreach row $rows {
-  puts $handle [join [lmap field $row {expr {[string match {*[, ]*} $field] ? "\"$field\"" : $field}}] ,]
+  set slew [format %.1f [expr {[get_property $pin slew_max] * 1000}]]
+  puts $handle [join [list $group $kind "\"[get_full_name $pin]\"" [join $clocks " "] $early $late $slew] ,]
 }
 close $handle
-foreach problem $problems {
-  lappend lines "  $problem"
+puts "clock tree: [llength $sinks] sinks, $unreached without a clock arrival"
+
+# Report the worst paths of each group
+# The summary takes the ten worst setup and hold paths from these reports.
+puts "clock tree: reporting the worst setup and hold paths"
+foreach {check side} {setup max hold min} {
+  report_checks -path_delay $side -format full_clock_expanded -fields {input_pins} -digits 4 \
+    -group_path_count 10 -endpoint_path_count 1 -sort_by_slack > $out/${check}_paths.rpt
 }
-set seconds [expr {[clock seconds] - $started}]
-set verdict [expr {[llength $problems] ? "FAIL" : "COMPLETE"}]
-lappend lines "CLOCK TREE $design $corner $verdict in $seconds s"
-set handle [open $out/clock_tree.txt w]
-puts $handle [join $lines \n]
+
+# Write the session's facts
+set handle [open $out/session.txt w]
+puts $handle "design $design"
+puts $handle "corner $corner"
+puts $handle "database $odb"
+puts $handle "parasitics $parasitics"
+puts $handle "lane_views $lane_views"
+puts $handle "lanes [join $lanes { }]"
+puts $handle "sinks [llength $sinks]"
+puts $handle "seconds [expr {[clock seconds] - $started}]"
+puts $handle "status complete"
 close $handle
-puts [join $lines \n]
-if {[llength $problems]} {
-  exit 1
-}
+puts "clock tree: $design $corner done in [expr {[clock seconds] - $started}] s"

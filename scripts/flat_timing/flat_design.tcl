@@ -49,12 +49,16 @@ switch $corner {
     set cell_view sg13g2_stdcell_slow_1p08V_125C
     set sram_view slow_1p08V_125C
   }
+  typ {
+    set cell_view sg13g2_stdcell_typ_1p20V_25C
+    set sram_view typ_1p20V_25C
+  }
   fast {
     set cell_view sg13g2_stdcell_fast_1p32V_m40C
     set sram_view fast_1p32V_m55C
   }
   default {
-    stop "unknown corner $corner, expected slow or fast"
+    stop "unknown corner $corner, expected slow, typ or fast"
   }
 }
 
@@ -140,6 +144,22 @@ if {$design eq "iringa_dmc"} {
   }
 }
 
+# Pick the corner's SPEF
+# A folder holds sign-off's extraction, one file a corner named after its
+# views (slow_1p08V_125C.spef), and a file serves every corner.
+proc corner_spef {path} {
+  if {$path eq "" || ![file isdirectory $path]} {
+    return $path
+  }
+  set found [glob -nocomplain -directory $path ${::corner}_*.spef]
+  if {[llength $found] != 1} {
+    stop "expected one ${::corner}_*.spef in $path, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set top_spef [corner_spef $top_spef]
+set lane_spef [corner_spef $lane_spef]
+
 # Name a SPEF and its origin
 proc spef_source {file} {
   if {![file exists $file]} {
@@ -154,7 +174,9 @@ proc spef_source {file} {
 # Read a SPEF and list the names it lacks
 # The final netlists leave out the physical-only antenna diodes, so the
 # SPEF's ANTENNA_ pins are not found and their capacitance, about 1 fF each,
-# is lost. Any other name that is not found stops the run.
+# is lost. Any other name that is not found stops the run. A net named as
+# an instance is one: its inner nodes (net:1) read as pins of that instance,
+# and OpenSTA drops them with their resistors and capacitors.
 proc read_parasitics {file args} {
   set log $::out/read_[file rootname [file tail $file]][join $args _].txt
   sta::redirect_file_begin $log
@@ -268,3 +290,83 @@ if {[llength $parasitics]} {
 } else {
   puts "flat design: no SPEF read, so wires have no delay and the figures are estimates"
 }
+
+# Port budgets from the mean clock arrival
+# The SDC takes its reference register from at_mean_arrival, which counts
+# every register it finds. Sign-off sees a lane as a Liberty cell and counts
+# only the registers of the level itself, whereas here the lanes' registers
+# outnumber the top's and arrive earlier, which moves every port budget of
+# the top as far. So each time the SDC sources the sign-off helpers,
+# at_mean_arrival is replaced by flat_reference, which counts the registers
+# that sign-off counts, or every register when FLAT_BUDGET_SINKS is all.
+set budget_sinks [expr {[info exists ::env(FLAT_BUDGET_SINKS)] ? $::env(FLAT_BUDGET_SINKS) : "own"}]
+if {$budget_sinks ni {own all}} {
+  stop "FLAT_BUDGET_SINKS is $budget_sinks, expected own or all"
+}
+
+# Latency of a clock pin from the clock's edge, midway between early and late
+proc pin_latency {pin edge} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL"} {
+      return ""
+    }
+    lappend times [$path arrival]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2 - $edge}]
+}
+
+# Register nearest the mean latency of a clock
+# Rising edge flip-flops only: clock gates and latches are no sinks of the
+# tree, and SRAMs are macros to sign-off.
+proc flat_reference {clock_name} {
+  set clock [sta::find_clock $clock_name]
+  if {$clock eq "NULL"} {
+    stop "the SDC asks for the mean arrival of $clock_name before defining it"
+  }
+  if {![info exists ::clock_tree_built]} {
+    return [list -clock $clock_name]
+  }
+  foreach other [all_clocks] {
+    set_propagated_clock $other
+  }
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set latencies {}
+  set all_sum 0.0
+  set all_count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [[$pin instance] liberty_cell] is_memory]} continue
+    set latency [pin_latency $pin [$clock time rise]]
+    if {$latency eq ""} continue
+    set all_sum [expr {$all_sum + $latency}]
+    incr all_count
+    if {$::budget_sinks eq "own" && [lindex [split [get_full_name $pin] /] 0] in $::lanes} continue
+    lappend latencies [list $pin $latency]
+  }
+  if {![llength $latencies]} {
+    stop "no register of $clock_name has a clock arrival to count the port budgets from"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 1}]] / [llength $latencies]}]
+  set ranked [lmap entry $latencies {
+    list [expr {abs([lindex $entry 1] - $mean)}] [get_full_name [lindex $entry 0]] [lindex $entry 0]
+  }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset chosen pin
+  set ::budget_reference($clock_name) [format "%s at %s, mean latency %.3f ns over %d %s registers (%.3f ns over all %d)" \
+    $clock_name $chosen [sta::time_sta_ui $mean] [llength $latencies] $::budget_sinks \
+    [sta::time_sta_ui [expr {$all_sum / $all_count}]] $all_count]
+  puts "flat design: port budgets of $::budget_reference($clock_name)"
+  return [list -clock $clock_name -reference_pin $pin]
+}
+
+# Swap the helper in after the SDC sources it
+proc swap_reference {command code result operation} {
+  if {[file normalize [lindex $command end]] eq "/opt/signoff/sdc.tcl"} {
+    proc ::at_mean_arrival {clock_name} {
+      return [flat_reference $clock_name]
+    }
+  }
+}
+trace add execution source leave swap_reference

@@ -1,18 +1,19 @@
 # Flat timing of one mode and corner
 
 set started [clock seconds]
-set ::env(FLAT_DESIGN) iringa_dmc
+if {![info exists ::env(FLAT_DESIGN)]} {
+  set ::env(FLAT_DESIGN) iringa_dmc
+}
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 set mode [setting FLAT_MODE]
 set clocks [setting FLAT_CLOCKS]
 set override [expr {[info exists ::env(FLAT_SDC_OVERRIDE)] ? $::env(FLAT_SDC_OVERRIDE) : ""}]
 
 # Pick the mode's SDC
-switch $mode {
-  func { set sdc constraints/iringa_dmc_func.sdc }
-  shift { set sdc constraints/iringa_dmc_shift.sdc }
-  default { stop "unknown mode $mode, expected func or shift" }
+if {$mode ni {func shift}} {
+  stop "unknown mode $mode, expected func or shift"
 }
+set sdc constraints/${design}_$mode.sdc
 if {$clocks ni {propagated ideal}} {
   stop "FLAT_CLOCKS is $clocks, expected propagated or ideal"
 }
@@ -20,7 +21,8 @@ if {$clocks ni {propagated ideal}} {
 # Read the constraints as sign-off does
 # The functional SDC holds scan_en and test_mode at 0 only while SIGNOFF_MODE
 # is set. With clock_tree_built, the port budgets count from the registers'
-# mean clock arrival, as after clock tree synthesis.
+# mean clock arrival, as after clock tree synthesis, and flat_reference picks
+# the reference register.
 set ::env(SIGNOFF_MODE) $mode
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
@@ -32,9 +34,8 @@ if {$override ne ""} {
   read_constraints $override
 }
 set reference {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  regexp {^([^,]+),(.*)$} $key -> clock_name pin_name
-  lappend reference "$clock_name at $pin_name"
+foreach clock_name [lsort [array names ::budget_reference]] {
+  lappend reference $::budget_reference($clock_name)
 }
 
 # Derate 5% early and late
@@ -110,38 +111,41 @@ proc worst_paths {file title side args} {
 }
 
 # Collect the lane ports and sinks
-set lane_inputs {}
-set lane_outputs {}
-foreach lane $lanes {
-  set lane_inputs [concat $lane_inputs [get_pins -filter "direction == input" $lane/*]]
-  set lane_outputs [concat $lane_outputs [get_pins -filter "direction == output" $lane/*]]
-}
-foreach pin [all_registers -clock_pins] {
-  lappend starts([lindex [split [get_full_name $pin] /] 0]) $pin
-}
-foreach pin [all_registers -data_pins] {
-  lappend ends([lindex [split [get_full_name $pin] /] 0]) $pin
-}
-
-# Report paths across and inside the lanes
-foreach {check side} {setup max hold min} {
-  set file $out/${check}_lane_paths.rpt
-  file delete $file
-  puts "flat timing: $check paths into, out of and inside the lanes"
-  lappend figures top_to_lane_$check [worst_paths $file "$check, top to lane" $side -through $lane_inputs]
-  lappend figures lane_to_top_$check [worst_paths $file "$check, lane to top" $side -through $lane_outputs]
-  set inside ""
+# A lane read alone has no crossings to report.
+if {[llength $lanes]} {
+  set lane_inputs {}
+  set lane_outputs {}
   foreach lane $lanes {
-    if {![info exists starts($lane)] || ![info exists ends($lane)]} {
-      stop "$lane has no register clock or data pins"
-    }
-    set slack [worst_paths $file "$check, inside $lane" $side -from $starts($lane) -to $ends($lane)]
-    lappend figures inside_${lane}_$check $slack
-    if {$inside eq "" || $slack < $inside} {
-      set inside $slack
-    }
+    set lane_inputs [concat $lane_inputs [get_pins -filter "direction == input" $lane/*]]
+    set lane_outputs [concat $lane_outputs [get_pins -filter "direction == output" $lane/*]]
   }
-  lappend figures inside_lane_$check $inside
+  foreach pin [all_registers -clock_pins] {
+    lappend starts([lindex [split [get_full_name $pin] /] 0]) $pin
+  }
+  foreach pin [all_registers -data_pins] {
+    lappend ends([lindex [split [get_full_name $pin] /] 0]) $pin
+  }
+
+  # Report paths across and inside the lanes
+  foreach {check side} {setup max hold min} {
+    set file $out/${check}_lane_paths.rpt
+    file delete $file
+    puts "flat timing: $check paths into, out of and inside the lanes"
+    lappend figures top_to_lane_$check [worst_paths $file "$check, top to lane" $side -through $lane_inputs]
+    lappend figures lane_to_top_$check [worst_paths $file "$check, lane to top" $side -through $lane_outputs]
+    set inside ""
+    foreach lane $lanes {
+      if {![info exists starts($lane)] || ![info exists ends($lane)]} {
+        stop "$lane has no register clock or data pins"
+      }
+      set slack [worst_paths $file "$check, inside $lane" $side -from $starts($lane) -to $ends($lane)]
+      lappend figures inside_${lane}_$check $slack
+      if {$inside eq "" || $slack < $inside} {
+        set inside $slack
+      }
+    }
+    lappend figures inside_lane_$check $inside
+  }
 }
 
 # Write the figures

@@ -6,17 +6,20 @@ FLAT_TIMING_RULES := scripts/flat_timing/rules.mk
 
 FLAT_TOP_RESULTS := build/top/orfs/results/ihp-sg13g2/iringa_dmc/base
 FLAT_LANE_RESULTS := build/lane/orfs/results/ihp-sg13g2/dmc_lane/base
-FLAT_NETLIST_DIR := build/flat_timing/netlists
-FLAT_TOP_FINAL := build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco
+FLAT_NETLIST_DIR ?= build/flat_timing/netlists
+FLAT_TOP_FINAL ?= build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco
 FLAT_TOP_ODB ?= $(FLAT_TOP_FINAL)/6_final.odb
 FLAT_LANE_ODB ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.odb
 FLAT_TOP_NETLIST ?= $(FLAT_NETLIST_DIR)/iringa_dmc.v
 FLAT_LANE_NETLIST ?= $(FLAT_NETLIST_DIR)/dmc_lane.v
-FLAT_TOP_SPEF ?= $(FLAT_TOP_FINAL)/6_final.spef
-FLAT_LANE_SPEF ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.spef
+FLAT_TOP_EXTRACT ?= build/top/extract
+FLAT_TOP_SPEF ?= $(FLAT_TOP_EXTRACT)/parasitics
+FLAT_LANE_SPEF ?= build/lane_eco/extract/parasitics
 FLAT_CLOCKS ?= propagated
 FLAT_TIMING_DIR ?= build/flat_timing
-FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_MODES := func shift
+FLAT_CORNERS := slow typ fast
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
 FLAT_STA := sta -threads 1 -no_init -no_splash -exit
 FLAT_OPENROAD := openroad -threads 1 -no_init -no_splash -exit
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
@@ -31,19 +34,28 @@ $(FLAT_NETLIST_DIR)/iringa_dmc.v: $(FLAT_TOP_ODB) scripts/flat_timing/write_netl
 $(FLAT_NETLIST_DIR)/dmc_lane.v: $(FLAT_LANE_ODB) scripts/flat_timing/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_FILE=$@ $(FLAT_OPENROAD) scripts/flat_timing/write_netlist.tcl
 
+# Parasitics of the final top at every corner
+# Sign-off extracts them, as the hand-off does into the same folder. The
+# lane's come from its views after the ECO round.
+$(FLAT_TOP_EXTRACT)/parasitics: $(FLAT_TOP_ODB)
+	$(SIGNOFF) run signoff/iringa_dmc.toml -D results=$(FLAT_TOP_FINAL) --only parasitics --out $(FLAT_TOP_EXTRACT)
+
 # One session per mode and corner
-# A session with violations still writes its figures, and one that can't
-# link, read or constrain the design stops make.
+# A session that can't link, read or constrain the design leaves no figures
+# and make goes on, so that the summary names every session that failed.
 .PHONY: flat-timing-force
-$(FLAT_TIMING_DIR)/%/figures.txt: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) flat-timing-force
+FLAT_EXTRACTED = $(filter $(FLAT_TOP_EXTRACT)/parasitics,$(FLAT_TOP_SPEF))
+$(FLAT_TIMING_DIR)/%/figures.txt: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_EXTRACTED) flat-timing-force
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "flat timing: $(subst _, mode at the ,$*) corner"
 	set -o pipefail; $(FLAT_INPUTS) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_OUT=$(@D) $(FLAT_STA) scripts/flat_timing/flat_timing.tcl 2>&1 | tee $(@D)/session.log
+	  FLAT_OUT=$(@D) $(FLAT_STA) scripts/flat_timing/flat_timing.tcl 2>&1 | tee $(@D)/session.log \
+	  || echo "flat timing: $* stopped, see $(@D)/session.log"
 
 # Functional mode at the slow corner with a 4 ns core clock
-$(FLAT_TIMING_DIR)/tight_clock/func_slow/figures.txt: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) flat-timing-force
+$(FLAT_TIMING_DIR)/tight_clock/func_slow/figures.txt: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_EXTRACTED) \
+  flat-timing-force
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "flat timing: functional mode at the slow corner with tests/flat_timing/tight_clock.sdc"
@@ -66,7 +78,7 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_TIMING_DIR)/$(session)/fi
 # Interim netlists
 # Until a level's final database exists, its netlist comes from its newest
 # one, with parasitics estimated from placement beside it.
-FLAT_INTERIM_DIR := build/flat_timing/interim
+FLAT_INTERIM_DIR ?= build/flat_timing/interim
 FLAT_INTERIM_TOP_ODB ?= $(lastword $(wildcard $(addprefix $(FLAT_TOP_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb)))
 FLAT_INTERIM_LANE_ODB ?= $(lastword $(wildcard $(addprefix $(FLAT_LANE_RESULTS)/,4_cts.odb 5_route.odb)))
 

@@ -8,8 +8,8 @@ from pathlib import Path
 
 TEXT_KEYS = ["mode", "corner", "clocks", "sdc", "override", "netlists", "parasitics", "reference", "lanes", "status"]
 COUNT_KEYS = ["leaf_instances", "setup_violators", "hold_violators", "seconds"]
-SLACK_KEYS = [
-    "setup_wns", "setup_tns", "hold_wns", "hold_tns",
+SLACK_KEYS = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
+LANE_KEYS = [
     "top_to_lane_setup", "lane_to_top_setup", "inside_lane_setup",
     "top_to_lane_hold", "lane_to_top_hold", "inside_lane_hold",
 ]
@@ -40,18 +40,31 @@ def read_figures(path):
         if not key:
             raise ValueError(f"{path}:{number}: empty line")
         figures[key] = value
-    missing = [key for key in TEXT_KEYS + COUNT_KEYS + SLACK_KEYS if key not in figures]
+    lane_keys = LANE_KEYS if figures.get("lanes") else []
+    missing = [key for key in TEXT_KEYS + COUNT_KEYS + SLACK_KEYS + lane_keys if key not in figures]
     if missing:
         raise ValueError(f"{path}: missing {', '.join(missing)}")
     if figures["status"] != "complete":
         raise ValueError(f"{path}: status {figures['status']}")
-    for key in COUNT_KEYS:
-        figures[key] = int(figures[key])
-    for key in SLACK_KEYS:
-        figures[key] = float(figures[key])
-    for key in [k for k in figures if k.startswith("inside_u_lane")]:
-        figures[key] = float(figures[key])
+    try:
+        for key in COUNT_KEYS:
+            figures[key] = int(figures[key])
+        for key in SLACK_KEYS + lane_keys + [k for k in figures if k.startswith("inside_u_lane")]:
+            figures[key] = float(figures[key])
+    except ValueError as error:
+        raise ValueError(f"{path}: {error}") from None
+    for key in LANE_KEYS:
+        figures.setdefault(key, None)
     return figures
+
+
+def stop_reason(folder):
+    """The last error line of a session that stopped."""
+    log = folder / "session.log"
+    if not log.exists():
+        return "no session.log"
+    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith(("ERROR", "Error"))]
+    return errors[-1] if errors else f"no error line in {log}"
 
 
 def main():
@@ -61,17 +74,25 @@ def main():
     args = parser.parse_args()
 
     # Read every session
+    # Each folder is named MODE_CORNER, and its figures must say the same.
     rows, problems = [], []
     for folder in args.sessions:
         path = folder / "figures.txt"
         print(f"flat timing summary: reading {path}")
         if not path.exists():
-            problems.append(f"{folder.name} not run: no {path}")
+            problems.append(f"{folder.name} did not finish: {stop_reason(folder)}")
             continue
         try:
-            rows.append(read_figures(path))
+            row = read_figures(path)
         except ValueError as error:
             problems.append(str(error))
+            continue
+        if f"{row['mode']}_{row['corner']}" != folder.name:
+            problems.append(f"{path} holds {row['mode']} {row['corner']}, not {folder.name}")
+            continue
+        rows.append(row)
+    names = [folder.name for folder in args.sessions]
+    problems += [f"{name} given more than once" for name in sorted(set(names)) if names.count(name) > 1]
 
     # Write the tables
     args.out.mkdir(parents=True, exist_ok=True)
@@ -83,21 +104,27 @@ def main():
     lines = []
     for row in rows[:1]:
         lines.append(f"Netlists: {row['netlists']}")
-        lines.append(f"Parasitics: {row['parasitics'] or 'none, wires have no delay'}")
         lines.append(f"Clocks: {row['clocks']}")
-        lines.append(f"Lanes linked from their netlist: {row['lanes']}, {row['leaf_instances']:,} leaf instances")
+        if row["lanes"]:
+            lines.append(f"Lanes linked from their netlist: {row['lanes']}, {row['leaf_instances']:,} leaf instances")
+    for corner in sorted({row["corner"] for row in rows}, key=lambda name: ["slow", "typ", "fast"].index(name)):
+        found = sorted({row["parasitics"] for row in rows if row["corner"] == corner})
+        lines.append(f"Parasitics at {corner}: {'; '.join(found) or 'none, wires have no delay'}")
     for row in rows:
         lines.append(f"{row['mode']} {row['corner']}: {row['sdc']}"
                      + (f" with {row['override']}" if row["override"] else "")
                      + (f", port budgets from {row['reference']}" if row["reference"] else ""))
     lines.append("Checked: setup and hold, with recovery, removal and clock gating checks among them. "
-                 "Pulse width, slew, capacitance and fanout limits and the typical corner are not checked here.")
+                 "Pulse width, slew, capacitance and fanout limits are not checked here.")
     for title, table in zip(TABLE_TITLES, TABLES):
+        if not any(row[key] is not None for row in rows for key, _ in table[2:]):
+            continue
         widths = [max(len(heading), 9) for _, heading in table]
         lines.append(title)
         lines.append("  ".join(heading.rjust(width) for (_, heading), width in zip(table, widths)))
         for row in rows:
-            cells = [f"{row[key]:.3f}" if isinstance(row[key], float) else str(row[key]) for key, _ in table]
+            cells = [f"{row[key]:.3f}" if isinstance(row[key], float) else "-" if row[key] is None else str(row[key])
+                     for key, _ in table]
             lines.append("  ".join(cell.rjust(width) for cell, width in zip(cells, widths)))
 
     # Judge setup and hold
@@ -109,7 +136,10 @@ def main():
     estimates = sorted({"no parasitics" for row in rows if not row["parasitics"]}
                        | {"parasitics estimated from placement" for row in rows if "estimated" in row["parasitics"]}
                        | {"no parasitics for one level" for row in rows if "none for the" in row["parasitics"]}
-                       | {"ideal clocks" for row in rows if row["clocks"] != "propagated"})
+                       | {"ideal clocks" for row in rows if row["clocks"] != "propagated"}
+                       | {"one SPEF for several corners" for row in rows for other in rows
+                          if row["parasitics"] and row["parasitics"] == other["parasitics"]
+                          and row["corner"] != other["corner"]})
     qualifier = f" (estimate: {', '.join(estimates)})" if estimates else ""
     lines += [f"  {problem}" for problem in problems]
     lines.append(f"FLAT TIMING {'FAIL' if problems else 'PASS'}{qualifier}")

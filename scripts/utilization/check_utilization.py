@@ -5,6 +5,9 @@ import argparse
 import json
 import sys
 from collections import Counter
+from pathlib import Path
+
+START_TOLERANCE = 0.01
 
 
 def area(box):
@@ -16,21 +19,54 @@ def between(first, second):
     return [min(first[2], second[2]), max(first[1], second[1]), max(first[0], second[0]), min(first[3], second[3])]
 
 
-def check_level(name, facts, targets, report):
-    if facts["design"] != targets["design"]:
-        raise ValueError(f"{name}: facts of {facts['design']} against targets of {targets['design']}")
+def check_level(name, start, facts, targets, report):
+    for stage in (start, facts):
+        if stage["design"] != targets["design"]:
+            raise ValueError(f"{name}: facts of {stage['design']} against targets of {targets['design']}")
+    if start.get("stage") != "start" or facts.get("stage") != "final":
+        raise ValueError(f"{name}: expected facts of the start and the final stage")
     rules = targets["utilization"]
+    excluded_masters = rules.get("exclude_masters", [])
+    region = "own region" if excluded_masters else "core"
+    summary = {"region": "core less the lane outlines" if excluded_masters else "core"}
 
-    # Figures of the level
+    # Starting figure
     # Macros of an excluded master, such as a hardened lane, leave the core
     # together with their outlines.
-    excluded = [m for m in facts["macros"] if m["master"] in rules.get("exclude_masters", [])]
+    excluded = [m for m in start["macros"] if m["master"] in excluded_masters]
+    outlines = sum(m["area"] for m in excluded)
+    macro_area = sum(m["area"] for m in start["macros"]) - outlines
+    region_area = start["core_area"] - outlines
+    used = (start["cell_area"] + macro_area) / region_area
+    floorplan_used = (start["floorplan_cell_area"] + macro_area) / region_area
+    print(f"{name}: start from {start['odb']}, core from {start['core_odb']}")
+    print(f"  synthesized cells {start['cell_area']:>14,.0f} um2  {start['cells']:,} cells, without ABC's "
+          f"{start['buffers']:,} buffers ({start['buffer_area']:,.0f} um2)")
+    print(f"  macros            {macro_area:>14,.0f} um2  {len(start['macros']) - len(excluded)} SRAMs")
+    if excluded:
+        print(f"  lane outlines     {outlines:>14,.0f} um2  {len(excluded)} instances")
+    print(f"  core              {start['core_area']:>14,.0f} um2")
+    if excluded:
+        print(f"  own region        {region_area:>14,.0f} um2  core less the lane outlines")
+    print(f"  floorplan cells   {start['floorplan_cell_area']:>14,.0f} um2  {start['floorplan_cells']:,} cells after"
+          f" scan swap and tie repair, {floorplan_used:.1%} (not judged)")
+    target = rules["start"]
+    passed = abs(used - target) <= START_TOLERANCE + 1e-9
+    report(f"{name} start", passed,
+           f"{used:.2%} of the {region} ({start['cell_area']:,.0f} + {macro_area:,.0f} um2 over {region_area:,.0f} um2),"
+           f" target {target:.0%} within {START_TOLERANCE * 100:.0f} point either way")
+    summary["start"] = {"figure": round(used, 4), "target": target, "tolerance": START_TOLERANCE, "pass": passed,
+                        "cell_area_um2": start["cell_area"], "buffer_area_um2": start["buffer_area"],
+                        "macro_area_um2": round(macro_area, 2), "region_area_um2": round(region_area, 2),
+                        "floorplan_figure": round(floorplan_used, 4), "odb": start["odb"], "core_odb": start["core_odb"]}
+
+    # Final figure
+    excluded = [m for m in facts["macros"] if m["master"] in excluded_masters]
     outlines = sum(m["area"] for m in excluded)
     macro_area = sum(m["area"] for m in facts["macros"]) - outlines
     region_area = facts["core_area"] - outlines
     used = (facts["cell_area"] + macro_area) / region_area
-    region = "core less the lane outlines" if excluded else "core"
-    print(f"{name}: {facts['odb']}")
+    print(f"{name}: final from {facts['odb']}")
     print(f"  standard cells    {facts['cell_area']:>14,.0f} um2  {facts['cells']:,} cells, without "
           f"{facts['fill_cells']:,} fill cells ({facts['fill_area']:,.0f} um2) and {facts['tap_cells']} tap cells")
     print(f"  macros            {macro_area:>14,.0f} um2  {len(facts['macros']) - len(excluded)} SRAMs")
@@ -39,13 +75,14 @@ def check_level(name, facts, targets, report):
     print(f"  core              {facts['core_area']:>14,.0f} um2")
     if excluded:
         print(f"  own region        {region_area:>14,.0f} um2  core less the lane outlines")
-
-    # Utilization against its bounds
-    low, high, start = rules["min"], rules["max"], rules.get("start")
-    start_note = f", start target {start:.0%}" if start is not None else ""
-    report(f"{name} utilization", low <= used <= high,
-           f"{used:.1%} of the {region} ({facts['cell_area']:,.0f} + {macro_area:,.0f} um2 over {region_area:,.0f} um2),"
-           f" bounds {low:.0%} to {high:.0%}{start_note}")
+    low, high = rules["min"], rules["max"]
+    passed = low <= used <= high
+    report(f"{name} final", passed,
+           f"{used:.2%} of the {region} ({facts['cell_area']:,.0f} + {macro_area:,.0f} um2 over {region_area:,.0f} um2),"
+           f" bounds {low:.0%} to {high:.0%}")
+    summary["final"] = {"figure": round(used, 4), "min": low, "max": high, "pass": passed,
+                        "cell_area_um2": facts["cell_area"], "macro_area_um2": round(macro_area, 2),
+                        "region_area_um2": round(region_area, 2), "odb": facts["odb"]}
 
     # Macro count by master
     counts = Counter(m["master"] for m in facts["macros"])
@@ -77,12 +114,15 @@ def check_level(name, facts, targets, report):
             matched += 1
     if keepouts:
         report(f"{name} keepouts", matched == len(keepouts), f"{matched} of {len(keepouts)} keepouts found as regions")
+    return summary
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "FACTS", "TARGETS"),
-                        help="a level, the facts from utilization.tcl and its targets")
+    parser.add_argument("--level", nargs=4, action="append", required=True,
+                        metavar=("NAME", "START", "FINAL", "TARGETS"),
+                        help="a level, its facts from start.tcl and utilization.tcl, and its targets")
+    parser.add_argument("--summary", type=Path, help="JSON summary to write")
     args = parser.parse_args()
 
     results = []
@@ -91,19 +131,36 @@ def main():
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {item}: {text}")
 
-    for name, facts_path, targets_path in args.level:
+    # Check every level
+    # A missing or unreadable file fails the check rather than skipping its level.
+    summary = {"levels": {}}
+    problems = []
+    for name, start_path, facts_path, targets_path in args.level:
         print(f"utilization: checking {name} against {targets_path}")
-        with open(facts_path) as handle:
-            facts = json.load(handle)
-        with open(targets_path) as handle:
-            targets = json.load(handle)
-        check_level(name, facts, targets, report)
+        try:
+            start, facts, targets = (json.loads(Path(path).read_text()) for path in (start_path, facts_path, targets_path))
+            summary["levels"][name] = check_level(name, start, facts, targets, report)
+            summary["levels"][name]["targets"] = targets_path
+        except (OSError, ValueError, KeyError) as error:
+            problems.append(f"{name}: {type(error).__name__} {error}")
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+    failed = results.count(False) + len(problems)
     if not results:
-        print("UTILIZATION FAIL: nothing checked")
-        return 1
-    failed = results.count(False)
-    print(f"UTILIZATION {'FAIL' if failed else 'PASS'}: {len(results) - failed} of {len(results)} items pass")
-    return 1 if failed else 0
+        verdict = "UTILIZATION FAIL: nothing checked"
+    else:
+        verdict = f"UTILIZATION {'FAIL' if failed else 'PASS'}: {len(results) - results.count(False)} of " \
+                  f"{len(results) + len(problems)} items pass"
+    print(verdict)
+
+    # Write the summary
+    if args.summary:
+        summary["items"] = len(results) + len(problems)
+        summary["failed"] = failed
+        summary["problems"] = problems
+        summary["verdict"] = "PASS" if results and not failed else "FAIL"
+        args.summary.write_text(json.dumps(summary, indent=2) + "\n")
+        print(f"utilization: wrote {args.summary}")
+    return 1 if failed or not results else 0
 
 
 if __name__ == "__main__":

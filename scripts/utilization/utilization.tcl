@@ -182,7 +182,7 @@ foreach macro $macros {
 }
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set handle [open $::env(UTILIZATION_JSON) w]
-puts $handle "{\"level\": [json_string $level], \"design\": [json_string [$block getName]], \"odb\": [json_string $odb],"
+puts $handle "{\"level\": [json_string $level], \"stage\": \"final\", \"design\": [json_string [$block getName]], \"odb\": [json_string $odb],"
 puts $handle " \"core\": [json_box $core_box], \"core_area\": [format %.2f [square_microns [expr {[$core dx] * [$core dy]}]]],"
 puts $handle " \"cell_area\": [format %.2f [square_microns $cell_area]], \"cells\": $cell_count,"
 puts $handle " \"fill_area\": [format %.2f [square_microns $fill_area]], \"fill_cells\": $fill_count, \"tap_cells\": $tap_count,"
