@@ -222,3 +222,38 @@ routed result.
      - 9 router violations on two nets; kit DRC 2
      - 940,830
      - ``t8_top_eco.rst``
+   * - L8
+     - e06b76a, ECO rounds c74a214
+     - lane
+     - rebuilt with the top's constraints and the pins at the column, three
+       ECO rounds judged by extraction, sign-off PASS (29 pass)
+     - +0.291
+     - 0.000
+     - +0.121 fast
+     - 0
+     - 0 (kit deck clean)
+     - 660,362
+     - ``l8_lane_rebuild.rst``
+   * - G1
+     - 471f163
+     - both
+     - clock-gating efficiency, idle and sustained runs at gate level
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``g1_gating.rst``
+   * - T9
+     - 726abcf (RTL b4985eb)
+     - top
+     - new outline, gather registers, scripted clock tree, routed (0
+       violations), GDS, sign-off of the routed database before its ECO
+     - -0.216
+     - -1.325
+     - -0.012 fast
+     - 0
+     - 0 router violations
+     - see record
+     - ``t9_top_new_outline.rst``
