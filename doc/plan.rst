@@ -668,3 +668,11 @@ on the path of the memory return and the clock trunk, and the added 56.70 um
 of height into the spine's bands beside the SRAM rows. The second gap
 between SRAM columns stays at 40.32 um, so that the third column keeps off
 the spine's east end.
+
+The two levels' starting figures rest on different bases. The lane's 54%
+counts synthesized cells less ABC's buffers plus memories, and the top's
+outline counts its logic as first placed (run T2), which includes scan
+flip-flops, tie cells and placement buffers. On the lane's basis the top's
+own region starts at 45.7% (566,291 um2 of cells, run T9), and at the
+floorplan, with scan and tie cells, at 51.1%. The utilization check holds
+both levels to the lane's basis, so the top's start stays open.
