@@ -162,3 +162,16 @@ Own checks
   top flip-flops from 1.944 to 3.256 ns at typical, clock gates 1.652 to
   1.964 ns, the lanes' ports 0.599 to 0.638 ns plus 1.368 to 1.731 ns inside
   the lane, and the memories 1.650 to 1.673 ns.
+
+Cell counts
+-----------
+
+The flow's synthesis of the top gives 27,149 cells in T9: 25,482 of the
+top's own logic (8,321 flip-flops) and 1,667 of ABC's buffers, which the
+floorplan removes. Run S1 quoted 19,659 cells from a first synthesis that
+mapped the RTL with the stock script, flat and without the flow's
+settings. The flow maps with ABC's delay script (``ABC_AREA = 1``), keeps
+the hierarchy and infers the clock gates, which gives many more small
+cells (4,143 ``nand2``, 2,403 ``nand3``, 1,676 ``nand2b``) for the same
+logic; sign-off counted 26,851 cells in run T8 on the same basis. Against
+T8 the collector's gather registers add 455 flip-flops and their selects.
