@@ -168,9 +168,9 @@ Cell counts
 
 The flow's synthesis of the top gives 27,149 cells in T9: 25,482 of the
 top's own logic (8,321 flip-flops) and 1,667 of ABC's buffers, which the
-floorplan removes. Run S1 quoted 19,659 cells from a first synthesis that
-mapped the RTL with the stock script, flat and without the flow's
-settings. The flow maps with ABC's delay script (``ABC_AREA = 1``), keeps
+floorplan removes. Run S1 quoted 19,659 cells from the same first count
+that gave the lane 21,480 cells, which S1 itself sets against 28,408 from
+the flow's own synthesis. The flow maps with ABC's delay script (``ABC_AREA = 1``), keeps
 the hierarchy and infers the clock gates, which gives many more small
 cells (4,143 ``nand2``, 2,403 ``nand3``, 1,676 ``nand2b``) for the same
 logic; sign-off counted 26,851 cells in run T8 on the same basis. Against
