@@ -20,7 +20,8 @@ set_max_transition 1.0 [current_design]
 # Views of the block leave the drivers out: write_timing_model would add the
 # clock port's driver to every arc of the model.
 # The clock arrives from the top's tree, whose branch to each pair of lanes
-# is driven by an sg13g2_buf_16, so that cell drives core_clk here.
+# is driven by an sg13g2_buf_16. Sign-off takes a mid-size driver at most, so
+# an sg13g2_buf_8 drives core_clk here, a little slower than the top.
 # Outputs carry the loads that they see in the top: the wire to the top's
 # port buffer or first register in the band, up to about 180 fF on the
 # longest in run T8, so every output is sized for 180 fF.
@@ -32,6 +33,6 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
     }
   }
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven
-  set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports core_clk]
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports core_clk]
 }
 set_load 0.180 [all_outputs]

@@ -51,10 +51,11 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
 # Port budgets of the partition, derived in the lane constraints
-# The top drives the clock pin from an sg13g2_buf_16 branch buffer.
+# The top drives the clock pin from an sg13g2_buf_16 branch buffer; sign-off
+# takes a mid-size driver at most, so the model is an sg13g2_buf_8.
 [[timing.port]]
 name = ["core_clk"]
-driver = "sg13g2_buf_16"
+driver = "sg13g2_buf_8"
 
 # The outputs' load is the largest that a lane output sees in the top (about
 # 180 fF in run T8), as in the lane constraints.
