@@ -91,7 +91,7 @@ Sign-off
 The first full sign-off run failed ``sdc`` only: the clock pin had an input
 transition in place of a driving cell. With an ``sg13g2_buf_16`` it failed
 again, since sign-off takes a mid-size driver at most, and with an
-``sg13g2_buf_8`` (commit of this record) the full run gives the result in
+``sg13g2_buf_8`` (commit 95d581b), the full run gives the result in
 the table of runs. The layout is L8's in all three; only the constraints'
 clock driver changed, so the lane's flow ran with the 0.25 ns input
 transition that the first version gave.
