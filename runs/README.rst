@@ -257,3 +257,16 @@ routed result.
      - 0 router violations
      - see record
      - ``t9_top_new_outline.rst``
+   * - T10
+     - c74a214 (RTL b4985eb)
+     - top
+     - T9 again from its clock tree with the clock nets named apart,
+       routed (0 violations), sign-off of eleven checks on the routed
+       database, own checks
+     - -0.217
+     - see record
+     - -0.069 slow, -0.032 fast
+     - 0
+     - 0 router violations
+     - see record
+     - ``t9_top_new_outline.rst``

@@ -175,3 +175,48 @@ the hierarchy and infers the clock gates, which gives many more small
 cells (4,143 ``nand2``, 2,403 ``nand3``, 1,676 ``nand2b``) for the same
 logic; sign-off counted 26,851 cells in run T8 on the same basis. Against
 T8 the collector's gather registers add 455 flip-flops and their selects.
+
+T10: the same flow with the clock nets named apart
+--------------------------------------------------
+
+Run T10 rebuilt the top from its clock tree with the tree script's nets
+named apart from their buffers (commit c74a214), against the same placement.
+The route is the same as T9's (no overflow, 0 router violations after three
+antenna rounds). Sign-off of the routed database (``--only`` parasitics,
+slack, electrical, clocks, gatesim, equiv, rtl, structure, crossings,
+power, ir) now reads every net's parasitics and the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T9
+     - T10
+   * - parasitics
+     - 12 nets without parasitics
+     - PASS
+   * - gatesim, equiv, rtl, structure, crossings, power, ir
+     - could not read the netlist (a cell named like a net)
+     - PASS
+   * - setup, functional slow
+     - -0.216 ns
+     - -0.217 ns
+   * - hold
+     - -0.012 ns fast
+     - -0.069 ns slow (collector SRAM ``A_DIN[30]``), -0.032 ns fast
+       (11 endpoints, lane outputs into the gather registers)
+   * - slew pins over 1 ns, slow
+     - 81
+     - 81
+   * - power, IR drop
+     - not read
+     - 192.9 mW, 0.29%
+
+The hold figures differ from T9's because the twelve clock nets now have
+their wires. The project's own checks on T10's routed netlists (with the
+lane's after its ECO) give: scan 2 of 2 lane chains and 12 of 12 top
+chains; the reference path 5 cycles over 24 of 24 beats and the average,
+add and saturate one cycle; idle power 10.3% of sustained (19.98 of
+193.02 mW of standard cells at the typical corner, an estimate), against
+14.4% in run T8, with each check also failing its bad input. Flat timing
+was not run on T10. No ECO round was run on T10, and no full sign-off run.
