@@ -49,9 +49,15 @@ $(TOP_STAMPS)/%.sha: top-stamp-force
 
 # Lane views
 # The top reads the lane's abstract after its ECO round; the lane flow writes it.
+# With the lane's own views the rule depends on the lane's target, so that a
+# parallel make builds the lane once; other views (the landing test's early
+# views) are only looked for.
 .PHONY: top-views
+ifeq ($(TOP_LANE_VIEWS),$(CURDIR)/build/lane_eco/views)
+top-views: lane-eco-views
+endif
 top-views:
-	@test -f $(TOP_LANE_VIEWS)/dmc_lane.lef || $(MAKE) lane-eco-views
+	@test -f $(TOP_LANE_VIEWS)/dmc_lane.lef || { echo "top: no lane views in $(TOP_LANE_VIEWS)"; exit 1; }
 	@mkdir -p $(TOP_ROUTING_VIEWS)
 	@python3 flow/common/routing_view.py $(TOP_LANE_VIEWS)/dmc_lane.lef $(TOP_ROUTING_VIEWS)/dmc_lane.lef.new Metal5
 	@for f in $(TOP_ROUTING_VIEWS)/*.lef.new; do cmp -s $$f $${f%.new} && rm $$f || mv $$f $${f%.new}; done
