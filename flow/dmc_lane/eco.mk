@@ -6,7 +6,7 @@ LANE_ECO_RESULTS := $(LANE_ECO_WORK)/results/ihp-sg13g2/dmc_lane/eco
 
 # The detailed router's result depends on its thread count, so the round
 # always runs on four.
-LANE_ECO_ROUND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LANE_ECO_ROUND_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/dmc_lane/route.mk WORK_HOME=$(CURDIR)/$(LANE_ECO_WORK) NUM_CORES=4
 LANE_ECO_ORFS := $(LANE_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 

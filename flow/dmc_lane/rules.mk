@@ -8,9 +8,9 @@ LANE_REPORTS := $(LANE_BUILD)/reports
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_CONFIG := flow/dmc_lane/config.mk
 LANE_TARGETS := flow/dmc_lane/targets.json
-LANE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LANE_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=8
-LANE_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LANE_ROUTE_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/dmc_lane/route.mk WORK_HOME=$(CURDIR)/$(LANE_WORK) NUM_CORES=8
 
 # Stage inputs

@@ -8,18 +8,27 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The kit's fanout limit of 8 binds the leaves too. pre_cts.tcl runs the
 # trunk from core_clk up the column to a hub in the middle of the spine,
 # branches from there to the four lanes' clock pins, and hangs the top's
-# registers and clock gates on a chain of pad buffers and the memories on a
-# shorter one. The tree builder then builds only the trees below the chains,
+# registers and clock gates of each region (the column north and south of
+# the spine, the spine west and east of the column) on chains of pad
+# buffers, one for its registers and one for its clock gates, after a
+# common chain of CLOCK_PAD_STAGES, and the memories on a chain of their own. The tree builder then builds only the trees below the chains,
 # the hclk tree and the gated nets. post_cts.tcl sets the chains' lengths so
-# that the top's registers meet the lanes' registers and the memories lead
+# that each region's registers meet the lanes' registers and the memories lead
 # them by CLOCK_MEMORY_EARLY_NS, then reads the SDC against the built tree
-# and repairs in place of the stock repair. The starting lengths are those
-# that a trial of run T9 settled on: 2 stages of about 0.23 ns and 7 of about
-# 0.14 ns at the slow corner.
+# and repairs in place of the stock repair. The starting lengths are near
+# those that a trial of run T11 settled on, with stages of about 0.17 ns at
+# the slow corner: 10 to 16 stages for the regions' registers, 6 to 13 for
+# their clock gates, 9 for the memories.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export CLOCK_PAD_STAGES = 2
-export CLOCK_MEMORY_PAD_STAGES = 7
+# The tree builder puts a buffer every CTS_BUF_DISTANCE along its branches.
+# At 100 um a gated net across the spine got 11 levels of sg13g2_buf_16
+# with about 50 fF each, 0.11 ns a level at the slow corner (run T10); the
+# trunk's sg13g2_buf_16 drive 350 um at about 50 ps of slew.
+export CTS_BUF_DISTANCE = 300
+export CLOCK_PAD_STAGES = 5
+export CLOCK_REGION_STAGES = 7
+export CLOCK_GATE_REGION_STAGES = 4
+export CLOCK_MEMORY_PAD_STAGES = 9
 export CLOCK_MEMORY_EARLY_NS = 0.8
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -5,14 +5,14 @@ TOP_ECO_WORK := $(TOP_BUILD)/eco_rounds
 
 # The detailed router's result depends on its thread count, so the rounds
 # always run on eight, as the route stage does.
-TOP_ECO_ROUND_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ECO_ROUND_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/route.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
 TOP_ECO_ORFS := $(TOP_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
 TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) flow/common/eco_round.tcl flow/common/eco_rounds.py \
   flow/common/restore_obstructions.tcl flow/common/macro_obstructions.tcl flow/iringa_dmc/eco.mk \
-  flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/legalize_reach.tcl flow/iringa_dmc/eco_clock.tcl $(TOP_SDC)
+  flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/legalize_reach.tcl flow/iringa_dmc/eco_clock.tcl flow/iringa_dmc/eco_edits.tcl $(TOP_SDC)
 
 # Content stamp of the rounds' inputs, beside the routed database's
 .PHONY: top-eco-stamp-force
@@ -22,10 +22,12 @@ $(TOP_STAMPS)/eco.sha: top-eco-stamp-force $(TOP_STAMPS)/final.done
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: ECO inputs changed"; fi
 
 # ECO rounds on the routed top, then the final database and GDS
-# Each round repairs slew, setup and hold on sign-off's parasitics of the
-# database that it starts from, with test_mode free for the slew repair,
-# routes the changed nets and the route stage's last violations, and repairs
-# antennas. Sign-off's extraction and timing of its result then decide
+# Each round reads sign-off's parasitics of the database that it starts
+# from, mends slow clock nets, upsizes the drivers of nets over a slew or
+# capacitance limit, repairs setup by sizing alone and then hold
+# (eco_edits.tcl), buffers what sizing left over a limit with test_mode
+# free, routes the changed nets and the route stage's last violations, and
+# repairs antennas. Sign-off's extraction and timing of its result then decide
 # whether it is kept. The kept database gets the lane master's Metal5
 # obstructions back before its final stage.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
@@ -35,8 +37,9 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	  --work $(TOP_ECO_WORK) --rounds 2 --setup-target 0.0 --hold-target 0.0 --jobs 8 \
 	  --restore flow/common/restore_obstructions.tcl \
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/iringa_dmc/eco_route_setup.tcl \
-	    ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
-	    ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt ECO_EDITS_TCL=$(CURDIR)/flow/iringa_dmc/eco_clock.tcl"
+	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
+	    ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt ECO_EDITS_TCL=$(CURDIR)/flow/iringa_dmc/eco_edits.tcl \
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/iringa_dmc/eco_clock.tcl"
 	$(TOP_ECO_ORFS) elapsed
 	touch $@
 

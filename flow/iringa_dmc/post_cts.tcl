@@ -40,7 +40,13 @@ proc top_clock_arrivals {} {
   return [list [top_mean_arrival $lanes] $registers [top_mean_arrival $memories]]
 }
 
-# Stages of a pad chain, from the hub outward
+# Stages of a pad chain, from its root outward
+# The memories' chain starts at the hub, the regions' chains at the end of
+# their common chain.
+proc top_chain_root {name} {
+  return [expr {$name eq "clk_memory_pad" ? $::top_hub_net : $::top_chain_root}]
+}
+
 proc top_chain {name} {
   set block [ord::get_db_block]
   set stages {}
@@ -50,7 +56,7 @@ proc top_chain {name} {
     }
   }
   set ordered {}
-  set net [$block findNet $::top_hub_net]
+  set net [$block findNet [top_chain_root $name]]
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -65,10 +71,14 @@ proc top_chain {name} {
   return $ordered
 }
 
-# Lengthen or shorten a chain at its hub end
+# Lengthen or shorten a chain at its root end
+# A chain is cut through the timer's own edits, which keep the timer and
+# the database in step: a chain cut in the database alone left a stale pin
+# that crashed repair_design (run T9), and telling the timer afterwards
+# dropped its clocks.
 proc top_change_chain {name change} {
   set block [ord::get_db_block]
-  set hub [$block findNet $::top_hub_net]
+  set hub [$block findNet [top_chain_root $name]]
   set chain [top_chain $name]
   if {$change > 0} {
     set first [lindex $chain 0]
@@ -92,55 +102,104 @@ proc top_change_chain {name change} {
     for {set index 0} {$index < -$change && [llength $chain] > 1} {incr index} {
       set first [lindex $chain 0]
       set second [lindex $chain 1]
-      set net [[$first findITerm X] getNet]
-      set input [$second findITerm A]
-      $input disconnect
-      $input connect $hub
-      odb::dbInst_destroy $first
-      odb::dbNet_destroy $net
+      set net [[[$first findITerm X] getNet] getName]
+      set input [get_pins [$second getName]/A]
+      disconnect_pin $net $input
+      connect_pin [top_chain_root $name] $input
+      delete_instance [get_cells [$first getName]]
+      delete_net [get_nets $net]
       set chain [lrange $chain 1 end]
     }
   }
   return [llength [top_chain $name]]
 }
 
+# Register clock pins below a net, through buffers and clock gates
+proc top_sinks_below {net} {
+  set pins {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+        }
+      } elseif {[string match sg13g2_*lgcp* $master]} {
+        set out [[$inst findITerm GCLK] getNet]
+        if {$out ne "NULL"} { lappend todo $out }
+      } else {
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} { lappend pins $pin }
+      }
+    }
+  }
+  return $pins
+}
+
 # Set the pad chains from the built tree
 # The top's registers must meet the lanes' registers, whose mean arrival is
 # the lane pin's arrival plus the lane's own insertion delay as its views
-# record it. The memories are set CLOCK_MEMORY_EARLY_NS ahead of the top's
-# registers. Each round measures, changes the chains by whole stages and
-# legalizes.
+# record it. Each region's chains, one for its registers and one for its
+# clock gates, are set so that the mean of the registers below each meets
+# them, and the memories are set CLOCK_MEMORY_EARLY_NS ahead. Each
+# round measures, changes the chains by whole stages and legalizes.
 set lane_insertion_file $::env(LANE_VIEWS)/dmc_lane_slow.insertion
 if {![file exists $lane_insertion_file]} {
   utl::error FLW 52 "No lane insertion delay in $lane_insertion_file."
 }
 set lane_insertion [string trim [read [open $lane_insertion_file]]]
 set early $::env(CLOCK_MEMORY_EARLY_NS)
-for {set round 1} {$round <= 3} {incr round} {
+set chains {}
+foreach region {north south west east} {
+  foreach kind {clk_pad clk_gate_pad} {
+    if {[llength [top_chain ${kind}_$region]]} { lappend chains ${kind}_$region }
+  }
+}
+for {set round 1} {$round <= 4} {incr round} {
   lassign [top_clock_arrivals] lane_pins registers memories
-  set top_chain [top_chain clk_pad]
-  set first_in [get_pins [[lindex $top_chain 0] getName]/A]
-  set last_out [get_pins [[lindex $top_chain end] getName]/X]
-  set chain_delay [expr {[top_mean_arrival [list $last_out]] - [top_mean_arrival [list $first_in]]}]
-  set stage [expr {$chain_delay / [llength $top_chain]}]
   set lane_registers [expr {$lane_pins + [sta::time_ui_sta $lane_insertion]}]
-  set top_error [expr {$lane_registers - $registers}]
-  set memory_error [expr {($registers - [sta::time_ui_sta $early]) - $memories}]
   puts [format "Post-CTS: round %d at slow: lane pins %.3f, lane registers %.3f, top registers %.3f,\
-    memories %.3f ns; %d top stages of %.3f ns" $round [sta::time_sta_ui $lane_pins] \
-    [sta::time_sta_ui $lane_registers] [sta::time_sta_ui $registers] [sta::time_sta_ui $memories] \
-    [llength $top_chain] [sta::time_sta_ui $stage]]
-  set top_change [expr {int(round($top_error / $stage))}]
-  set memory_change [expr {int(round(($memory_error + $top_change * $stage) / $stage))}]
-  if {$top_change == 0 && $memory_change == 0} break
-  set top_length [top_change_chain clk_pad $top_change]
-  set memory_length [top_change_chain clk_memory_pad $memory_change]
-  puts "Post-CTS: top chain to $top_length stages, memory chain to $memory_length"
+    memories %.3f ns" $round [sta::time_sta_ui $lane_pins] \
+    [sta::time_sta_ui $lane_registers] [sta::time_sta_ui $registers] [sta::time_sta_ui $memories]]
+  set changed 0
+  foreach name [concat $chains clk_memory_pad] {
+    set chain [top_chain $name]
+    set first_in [get_pins [[lindex $chain 0] getName]/A]
+    set last_out [get_pins [[lindex $chain end] getName]/X]
+    # A stage added at the hub end drives another stage, as the first one
+    # does, while the last one drives the tree: the first stage's delay is
+    # what each added stage brings.
+    if {[llength $chain] > 1} {
+      set second_in [get_pins [[lindex $chain 1] getName]/A]
+      set stage [expr {[top_mean_arrival [list $second_in]] - [top_mean_arrival [list $first_in]]}]
+    } else {
+      set stage [expr {[top_mean_arrival [list $last_out]] - [top_mean_arrival [list $first_in]]}]
+    }
+    if {$name eq "clk_memory_pad"} {
+      set error [expr {($lane_registers - [sta::time_ui_sta $early]) - $memories}]
+      set sinks 12
+      set mean $memories
+    } else {
+      set pins [top_sinks_below [[[lindex $chain end] findITerm X] getNet]]
+      set sinks [llength $pins]
+      set mean [top_mean_arrival $pins]
+      set error [expr {$lane_registers - $mean}]
+    }
+    set change [expr {int(round($error / $stage))}]
+    puts [format "Post-CTS: %s chain of %d stages of %.3f ns, %d sinks at %.3f ns, %+d stages" \
+      $name [llength $chain] [sta::time_sta_ui $stage] $sinks [sta::time_sta_ui $mean] $change]
+    if {$change != 0} {
+      top_change_chain $name $change
+      set changed 1
+    }
+  }
+  if {!$changed} break
 
-  # Tell the timer and the resizer that the netlist changed
-  # A repair after cells were destroyed in the database alone crashed in
-  # repair_design on a stale pin (run T9).
-  sta::network_changed
   detailed_placement
   estimate_parasitics -placement
 }

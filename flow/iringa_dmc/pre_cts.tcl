@@ -96,12 +96,90 @@ foreach iterm $lane_pins {
   puts "Pre-CTS: $name/core_clk on [$branch($side) getName]"
 }
 
-# Pad the top's subtree once, on its common trunk
+# Regions of the top's logic
+# The top's registers stand in the spine and in the column above and below
+# it. One tree over all of them spanned the die: its branch points fell
+# inside the lanes and were legalized up to 1.4 mm away (1.44 ns of wire at
+# the slow corner in run T10), and gated nets that ran the spine's whole
+# width got 11 levels. Each region gets a tree of its own: north and south
+# of the spine in the column, and the spine west and east of the column.
+set ::top_regions {north south west east}
+proc top_region {x y} {
+  if {$y > $::top_spine_top} { return north }
+  if {$y < $::top_spine_bottom} { return south }
+  if {$x < $::top_column_x} { return west }
+  return east
+}
+set ::top_spine_top $spine_top
+set ::top_spine_bottom $spine_bottom
+set ::top_column_x $column_x
+proc top_iterm_region {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [top_region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Clone each clock gate whose registers stand in more than one region
+# The clone takes the same enable and test enable and clocks the registers
+# of one region, so that each gated net stays inside its region. The gated
+# clock of every register is the same function as before.
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set by_region [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict lappend by_region [top_iterm_region $iterm] $iterm
+  }
+  if {[dict size $by_region] < 2} continue
+  # The gate keeps the region with the most registers
+  set keep ""
+  dict for {region sinks} $by_region {
+    if {$keep eq "" || [llength $sinks] > [llength [dict get $by_region $keep]]} { set keep $region }
+  }
+  dict for {region sinks} $by_region {
+    if {$region eq $keep} continue
+    set name clk_gate_clone_$clones
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "GCLK"} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin] connect $net
+      } elseif {$iterm in $top_pins} {
+        # The gate's clock pin was taken off the port's net above
+        lappend top_pins [$clone findITerm $pin]
+      }
+    }
+    set clone_net [top_clock_net $name]
+    [$clone findITerm GCLK] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "Pre-CTS: $clones clock gates cloned into the regions of their registers"
+
+# Pad each region's subtree once, on its common trunk
 # The lanes' registers are clocked a lane insertion delay after their pins,
 # so the top's registers need the same delay more than the lanes' pins. It
-# stands here once as a chain of buffers, which scale with the lanes' own
-# tree buffers across corners, and post_cts.tcl sets its length from the
-# built tree.
+# stands here once a region as a chain of buffers, which scale with the
+# lanes' own tree buffers across corners, and post_cts.tcl sets each chain's
+# length from the built tree.
 proc top_pad_chain {name from_net stages x y} {
   set net $from_net
   for {set index 1} {$index <= $stages} {incr index} {
@@ -112,9 +190,32 @@ proc top_pad_chain {name from_net stages x y} {
   }
   return $net
 }
-set top_net [top_pad_chain clk_pad $hub_net $::env(CLOCK_PAD_STAGES) $column_x [expr {$hub_y + 5}]]
+# The clock gates of a region get a chain apart from its registers: a gated
+# register is clocked a gate and a gated tree later than its gate, and with
+# one chain a region's free registers came 0.5 ns ahead of its gated ones
+# (a trial of run T11).
+set by_region [dict create]
 foreach iterm $top_pins {
-  $iterm connect $top_net
+  set kind [expr {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]] ? "clk_gate_pad" : "clk_pad"}]
+  dict lappend by_region "${kind}_[top_iterm_region $iterm]" $iterm
+}
+# The chains share their first CLOCK_PAD_STAGES stages, so that paths
+# between regions see only the regions' own stages as clock paths apart.
+set common_net [top_pad_chain clk_pad_common $hub_net $::env(CLOCK_PAD_STAGES) $column_x [expr {$hub_y + 5}]]
+set ::top_chain_root [$common_net getName]
+set region_nets {}
+foreach region $::top_regions {
+  foreach kind {clk_pad clk_gate_pad} {
+    set chain ${kind}_$region
+    if {![dict exists $by_region $chain]} continue
+    set stages [expr {$kind eq "clk_pad" ? $::env(CLOCK_REGION_STAGES) : $::env(CLOCK_GATE_REGION_STAGES)}]
+    set net [top_pad_chain $chain $common_net $stages $column_x [expr {$hub_y + 5}]]
+    foreach iterm [dict get $by_region $chain] {
+      $iterm connect $net
+    }
+    lappend region_nets $net
+    puts "Pre-CTS: [llength [dict get $by_region $chain]] sinks of the $region region on [$net getName]"
+  }
 }
 
 # Give the memories a branch of their own
@@ -127,19 +228,22 @@ set memory_net [top_pad_chain clk_memory_pad $hub_net $::env(CLOCK_MEMORY_PAD_ST
 foreach iterm $memory_pins {
   $iterm connect $memory_net
 }
-puts "Pre-CTS: [llength $top_pins] top sinks after $::env(CLOCK_PAD_STAGES) pad stages,\
-  memories after $::env(CLOCK_MEMORY_PAD_STAGES)"
+puts "Pre-CTS: [llength $top_pins] top sinks after $::env(CLOCK_PAD_STAGES) common pad stages and\
+  their regions' chains, memories after $::env(CLOCK_MEMORY_PAD_STAGES)"
 
 # Name the nets that the tree builder builds
-# Only the listed nets get a tree: the padded subtree, the memories'
-# branch, the hclk tree and every gated net below them. The trunk and the
+# Only the listed nets get a tree: the regions' padded subtrees, the
+# memories' branch, the hclk tree and every gated net below them. The trunk and the
 # lane branches above stay as placed here.
 set hclk_net [[$block findBTerm hclk] getNet]
 set loads [$hclk_net getITerms]
 if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
   set hclk_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
 }
-set built [list [$top_net getName] [$memory_net getName] [$hclk_net getName]]
+set built [list [$memory_net getName] [$hclk_net getName]]
+foreach net $region_nets {
+  lappend built [$net getName]
+}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
   lappend built [[[$inst findITerm GCLK] getNet] getName]

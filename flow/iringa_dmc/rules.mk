@@ -7,13 +7,13 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_CONFIG := flow/iringa_dmc/config.mk
 TOP_LANE_VIEWS ?= $(CURDIR)/build/lane_eco/views
 TOP_ROUTING_VIEWS := $(CURDIR)/$(TOP_BUILD)/routing_views
-TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
-TOP_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ROUTE_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/route.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
-TOP_CTS_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_CTS_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/iringa_dmc/cts.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
   LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
 

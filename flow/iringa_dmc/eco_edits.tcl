@@ -1,0 +1,93 @@
+# Edits of a top ECO round, before the round's slew repair
+
+# Why sizing first
+# A round reads sign-off's parasitics, which hold only for nets whose pins
+# stay as they are. Resizing a cell keeps every net, so the timer still sees
+# each wire; a new buffer splits a net, and both halves are then timed
+# without wires until the round's extraction. In run T9 the round's wire
+# buffers, timed so, drove up to 499 fF when routed and lost 0.53 ns of
+# setup. So slew and setup are repaired by sizing before anything is
+# buffered, and the buffering repairs that follow see only what sizing
+# could not mend.
+
+source $::env(ECO_CLOCK_TCL)
+
+# Upsize the drivers of nets over a slew or capacitance limit
+# A load pin over the limit upsizes its net's driver; a driver over it is
+# upsized itself. A cell goes to the next drive strength of the same
+# function that the kit has, up to three times.
+proc eco_next_size {master} {
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> stem drive]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}_*] {
+    set name [get_property $cell name]
+    if {![regexp "^${stem}_(\[0-9\]+)\$" $name -> size]} continue
+    if {$size > $drive && ($best eq "" || $size < [lindex $best 0])} {
+      set best [list $size $name]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc eco_violating_drivers {} {
+  set drivers {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -digits 3
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        # A port: its net's driver inside
+        set port [get_ports -quiet $name]
+        if {![llength $port]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+          lappend drivers [get_property $driver full_name]
+        }
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_property $pin full_name]
+      } else {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+          lappend drivers [get_property $driver full_name]
+        }
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+set upsized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed 0
+  foreach driver [eco_violating_drivers] {
+    set cell [get_cells -quiet -of_objects [get_pins $driver]]
+    if {![llength $cell]} continue
+    set master [get_property $cell ref_name]
+    # Clock gates are the clock edits' own; macros and the lanes have no
+    # sizes. A scan flip-flop goes to the larger scan flip-flop.
+    if {[string match *lgcp* $master] || ![string match sg13g2_* $master]} continue
+    set larger [eco_next_size $master]
+    if {$larger eq ""} continue
+    replace_cell $cell $larger
+    incr changed
+  }
+  puts "eco: sizing pass $pass upsized $changed drivers of nets over a slew or capacitance limit"
+  incr upsized $changed
+  if {!$changed} break
+}
+puts "eco: $upsized drivers upsized for slew and capacitance"
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# Setup by sizing alone
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+report_worst_slack -max -digits 3
+
+# Hold
+# Delay cells go in next to the late-clocked registers' inputs; their nets
+# are short, so timing them without wires costs little.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -min -digits 3
