@@ -479,3 +479,321 @@ order.
 
 Rows V2 and V4 to V11 change the proposals before their runs. Rows V1, V3,
 V12 and V13 leave them as they are.
+
+
+Review of the clock tree by region, 2026-12-24
+----------------------------------------------
+
+The change splits the top's ``core_clk`` tree below the hub into four
+regions: the column north of the spine, the column south of it, and the spine
+west and east of the column's centre line (x = 1,783.2 um). Each region has a
+chain of ``sg13g2_buf_4`` pad buffers for its ungated registers and one for
+its clock gates, both after a common chain of five stages from the hub, and
+the memories keep a chain of their own. A gate whose registers stand in more
+than one region is cloned, with the same enable and test enable. The tree
+builder gets the region nets, the memory net, the ``hclk`` net and every
+gated net, and puts a buffer every 300 um. After the tree, ``post_cts.tcl``
+sets every chain in whole stages at the slow corner.
+
+The change was reviewed in the same way as the plan, by concrete cases, before
+its first routed run (T11). Rows V14 to V25 continue the table of the earlier
+review. Figures come from a clock tree trial on run T10's placement (the database after its stage, with
+placement parasitics from the flow's wire RC of each corner), read as
+``post_cts.tcl`` reads it: the functional constraints read again once the
+parasitics exist, and sign-off's mode settings for the functional and
+shift modes. This reproduces the stage's own result of +0.165 ns setup at
+the slow corner, and gives +0.048 ns of hold at the fast corner against the
+stage's +0.049 ns. Figures at the typical corner, power figures and figures
+scaled from another run are estimates, and are marked so. Figures of runs T9
+and T10 come from their records and from run T10's final netlist.
+
+.. list-table:: Change reviewed
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Change
+     - Content
+   * - Clock tree by region
+     - Trunk, hub and lane branches as before. Below the hub a common chain
+       of 5 stages, then a register chain and a gate chain per region
+       (starting at 7 and 4 stages), and the memory chain (9 stages). Gates
+       spanning regions are cloned. The tree builder places a buffer every
+       300 um instead of 100 um. The chains are set after the tree so that
+       each chain's registers meet the lanes' mean register arrival and the
+       memories lead it by 0.8 ns. In the trial the chains settled at 8, 9,
+       5 and 4 region stages for the registers (north, south, west, east)
+       and 6, 6, 1 and 2 for the gates, and 28 gates were cloned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V14
+     - A gate goes on the gate chain of the region where the placer left it,
+       not where its registers stand. ``u_residual_buffer/_4949_`` was placed
+       at (2,465, 1,013) um in the east spine, while 96 of its 106 registers,
+       the ``res_data`` port registers ``u_residual_buffer/write_data``, stand
+       at x = 30 to 562 um in the west spine. The gate kept them and went on
+       ``clk_gate_pad_east``. The tree builder then moved the gate to
+       (308, 1,100) um, so an east leaf buffer at (1,728, 983) um drives
+       1,890 um of wire to it, the longest clock net of the trial.
+       ``u_collector/_4473_`` (61 east registers on the west chain, 1,594 um)
+       and ``u_core_registers/_2428_`` (42 south registers on the west chain,
+       1,589 um) are alike, and 33 of the 285 gates clock registers outside
+       their chain's region. The 96 port registers arrive 0.24 to 0.30 ns
+       after the mean at the slow corner, the largest port-register offset
+       of the trial, every ``res_data`` input took a hold cell (0.23 ns at
+       the fast corner), and 12 gate clock pins see 174 to 247 ps of slew at
+       the typical corner (estimate).
+     - high
+     - A gate goes on the chain of the region that it keeps and is placed at
+       the centre of those registers, as a clone is placed. The hook stops
+       with an error when a gate stands more than 100 um outside its chain's
+       region after the tree, and a test database with one gate moved across
+       the column must stop it.
+     - Pre-CTS log and the hook's check on the next top run. Clock nets over
+       1,000 um (none expected), ``res_data`` registers against the mean at
+       every corner, hold cells on ``res_data``
+   * - V15
+     - The west and east regions meet at the column's centre line, which runs
+       through the reference router's queues and the dispatcher's job
+       buffers at the hub. 25 of the 28 clones clock registers within 90 um
+       of the line, 20 clock fewer than 8 registers, and 5 clock one
+       (``clk_gate_clone_3``, ``_11``, ``_17``, ``_20``, ``_26``, which the
+       tree builder skipped). A single register sits 0.15 to 0.18 ns after
+       its gate, so these five are the earliest registers of the top, 2.95 to
+       3.09 ns at the slow corner against a mean of 3.41 ns. Neighbouring
+       registers of one unit are clocked from two chains, and such a path
+       shares only the trunk and the common chain (1.665 ns late, 1.507 ns
+       early, CRPR 0.159 ns), so 5% acts on 1.74 to 1.85 ns of clock path on
+       each side, about 0.18 ns. Example: two registers of the reference
+       router at the column, ``u_ref_router/u_outstanding/read_pointer[0]``
+       (west gate chain) and ``u_ref_router/pending_count[8]`` (east gate
+       chain), +0.442 ns at the slow corner. Hold between the west and east
+       chains keeps +0.056 and +0.066 ns at the fast corner after repair,
+       and 113 of the 727 pairs of start and end that kept a hold cell run
+       from another chain, 80 of them from another region.
+     - medium
+     - A gate is cloned only for a further region that holds 8 or more of
+       its registers. Fewer stay on the gate's own net, whose wire then
+       crosses the line by a few tens of um. In the trial this keeps 8 of
+       the 28 clones and removes the five earliest registers.
+     - Clone count in the pre-CTS log, register spread per chain in the
+       clock tree report, flat timing at both corners between the west and
+       east chains
+   * - V16
+     - The chains balance means only, and below one gate chain the registers
+       spread with their gate's fan-out. Under ``clk_gate_pad_west`` the
+       5,175 gated registers run from 3.005 to 3.730 ns at the slow corner.
+       A gate and its tree take 0.15 to 0.59 ns for 1 to 8 registers
+       (78 gates), 0.46 to 0.63 ns for 9 to 32 (180 gates), 0.54 to 0.74 ns
+       for 33 to 64 (11 gates) and 0.63 to 0.91 ns above 64 (13 gates). The
+       latest are the three ``u_core_registers`` gates of 332 registers each
+       (``_2430_`` to ``_2432_``). The stage inserted 678 hold buffers at 799
+       endpoints. Of the 727 pairs of start and end that kept a hold cell,
+       440 lie wholly under the west gate chain.
+     - medium
+     - The cloning code also splits every gated net of more than 32
+       registers, each copy with the same enable and test enable, placed at
+       its registers' centre. A gate and its tree then take about 0.46 to
+       0.63 ns, and with the 0.18 ns spread of the gates' own clock the
+       gated registers under one chain stay within about 0.35 ns of each
+       other instead of 0.73 ns (estimate from the trial's figures for 9 to
+       32 registers).
+     - Clock tree report, register spread per chain at both corners. Hold
+       buffers inserted at the clock tree stage
+   * - V17
+     - Enable paths into the gates. The latch-based gate checks its enable
+       against its own clock pin, which leads its registers by a gate and a
+       gated tree. The gates' clock pins arrive at 2.74 to 2.97 ns at the
+       slow corner and the registers at 2.95 to 3.73 ns. The class holds the
+       stage's worst setup: 105 endpoints missed by up to 1.084 ns before
+       repair, which took 67 resized cells and 30 buffers. The worst left is
+       +0.165 ns, from ``u_dispatcher/u_generator/item_beat[22]`` into the
+       gate ``u_dispatcher/u_scheduler/g_job_buffer[1].u_beat_queue/_1977_``.
+       The launch register is clocked at 3.510 ns (late) through a gate of
+       56 registers on the west gate chain, the gate at 2.633 ns (early) on
+       the east gate chain. Of the 0.877 ns between them, about 0.58 ns is the
+       launching gate's own lead over its registers, and the rest is 5% on
+       1.85 and 1.13 ns of clock path beyond the common chain, with 0.159 ns
+       of CRPR. From a port, ``cmd_valid`` into
+       ``u_dispatcher/u_command_queue/_4638_`` keeps +0.346 ns with its
+       3.0 ns budget from the mean. At the typical corner the trial puts
+       gates at 1.69 to 1.85 ns and registers at 1.87 to 2.33 ns, against
+       1.65 to 1.96 ns and 1.94 to 3.26 ns in run T9, so the widest gap
+       between a register and a gate falls from about 1.6 to 0.64 ns
+       (estimate). Run T9 still missed on this class by 0.216 ns after
+       routing, more than the 0.17 ns that the flow repairs with.
+     - medium
+     - None in the tree, whose gates must lead their registers. The clock
+       tree stage adds 0.1 ns of setup uncertainty on the gates' clock pins
+       for its repair only, so that the enables are repaired with 0.27 ns in
+       hand. Keeping the dispatcher's generator and job buffers on one
+       region's gate chain would add about 0.1 ns of CRPR (estimate).
+     - Sign-off slack at the slow corner on the next routed top, gating
+       checks of the dispatcher's gates
+   * - V18
+     - The chain-setting loop. Round 1 measured stages of 0.155 to 0.161 ns
+       and cut the west gate chain to one stage, the one that the tree
+       builder had moved to (1,251, 1,070) um. ``clk_pad_common_5`` then
+       drove 560 um of wire and 8 chain heads (0.341 ns, 0.299 ns of slew at
+       the slow corner), and every first stage became 0.245 to 0.257 ns, the
+       unchanged ``clk_pad_west`` chain's as well. The corrections of round 1
+       overshot (north +2 and +3, then -1 and -1), and the loop settled in
+       its fourth and last round. It does not check that it settled, since
+       a change in round 4 is never measured, nor the error left, and a
+       chain at one stage that needs fewer is skipped silently but counted
+       as changed. The west gate chain sits on that floor, its registers at
+       3.416 ns against 3.334 ns. The comments in ``cts.mk`` and
+       ``pre_cts.tcl`` name a trial of run T11, which has no record, and
+       starting lengths (10 to 16 and 6 to 13 stages) that the trial did not
+       reach (9 to 14 and 6 to 11 with the common chain).
+     - medium
+     - The loop stops with an error when its last round still changes a
+       chain or any chain ends more than half a stage from its target. A
+       chain that needs fewer than one stage takes one stage from the common
+       chain, and every other chain one more. The loop measures the stage
+       delay again after each round. The comments name the trial on run
+       T10's placement and its lengths.
+     - A test run of the hook with the lane insertion lowered by 0.5 ns
+       must stop with the error. Chain errors in the next top run's log
+   * - V19
+     - Corners. The chains are set at the slow corner only. The lanes'
+       registers arrive at 3.335, 2.132 and 1.449 ns at the slow, typical
+       and fast corners (pin plus the views' insertion of 2.3667, 1.5352 and
+       1.0611 ns), the top's mean at 3.412, 2.117 and 1.388 ns, so the top
+       moves from 0.077 ns late to 0.061 ns early, and single chains to
+       0.105 ns early at the fast corner. Top to lane hold at the fast corner
+       keeps +0.283 ns (``u_ref_router/lane_ref_data[80]`` into
+       ``u_lane0``), and lane to top +0.127 ns (``u_lane3/out_data[93]`` into
+       the gather register ``u_collector/beat_data[3][93]``, -0.032 ns in run
+       T10). Setup across the lane ports keeps +0.93 ns or more at the slow
+       corner.
+     - low
+     - None needed. The offsets at the fast corner are small against these
+       margins, and the hook prints them at every corner.
+     - Flat timing on the next routed top, lane port paths at both corners
+   * - V20
+     - Memory clock and input hold. The memory chain leads the lanes'
+       registers by 0.806 ns at the slow corner and 0.425 ns at the fast
+       corner. Its tree has three ``sg13g2_buf_16``, and two leaf nets of
+       1,230 and 1,309 um each carry six clock pins. The pins see 0.205 to
+       0.257 ns of slew at the slow corner, where row V8 assumed under
+       0.11 ns, and 139 to 179 ps at the typical corner, 8 of them over the
+       150 ps of the sign-off clock check (estimate). Hold at the SRAM inputs
+       is +0.113 ns at the slow corner (``A_DIN[14]`` of the collector's
+       second SRAM, library hold 0.957 ns) and +0.051 ns at the fast corner
+       (``A_DIN[20]`` of its third, clocked 0.26 ns before its write
+       register). The SRAMs' input hold grows with clock slew, up to 1.4 ns
+       at 0.6 ns, and the placement estimate understates the slew of long
+       clock nets (V21). Run T10 missed this hold by 0.069 ns at the slow
+       corner.
+     - medium
+     - The script builds the memory tree: one ``sg13g2_buf_16`` beside each
+       SRAM for its two clock pins, fed from the memory chain through one
+       buffer per SRAM group. The memory net leaves the tree builder's list.
+     - Memory clock-pin slew at the slow and typical corners, SRAM input
+       hold at both corners in flat timing and sign-off
+   * - V21
+     - Clock-pin slew and long clock nets. On the trial's estimate 10
+       register and memory clock pins exceed 150 ps at the typical corner:
+       the 8 memory pins of V20, and ``u_residual_buffer/lane_rsd_data[41]``
+       and ``[42]`` at 162 and 216 ps, which hang straight on the 1,286 um
+       branch net ``clknet_5_10_0_clk_pad_east_7_net`` (one
+       ``sg13g2_buf_16``, 0.326 pF). 12 gate clock pins reach 174 to 247 ps
+       (V14 and V15). Fifteen clock nets span 1.0 to 1.9 mm from one
+       buffer, and the worst sink slew is 0.27 ns at the slow corner. In
+       run T9 the placement estimate showed no such problem, while sign-off's
+       extraction found 2.06 ns on a net of 2.5 mm and 0.64 pF. Scaled by
+       length squared the 1,890 um net reaches about 1.2 ns (estimate), over
+       the 1 ns limit. The four longest nets are those of V14, and the rest
+       come from the 300 um distance, which the builder uses on its branches
+       as well.
+     - high
+     - V14 and V20. Before the chain loop, the hook splits every clock net
+       that spans over 600 um, or whose register pins see over 0.12 ns at
+       the typical corner, by the rule of the ECO's clock edits (a second
+       ``sg13g2_buf_16`` at the sinks' centre), so that the chains are set
+       on the final tree.
+     - Clocks check (slew at typical) and electrical check (slew at slow)
+       of sign-off on the next routed top
+   * - V22
+     - Port registers within 500 ps of the mean. Of the 1,560 registers on
+       port paths (gates left out) the trial places all between -0.159 and
+       +0.297 ns of the mean at the slow corner, -0.100 and +0.210 ns at the
+       typical corner and -0.067 and +0.158 ns at the fast corner. Only the
+       96 ``res_data`` registers of V14 stand beyond 0.16 ns, where run T10
+       had them 0.911 ns late.
+     - low
+     - None beyond V14. The offsets scale with the tree at each corner, and
+       0.2 ns of margin is left at the slow corner.
+     - Clocks check of sign-off at every corner on the next routed top
+   * - V23
+     - Clock power in idle. The 55 pad-chain stages take 0.50 mW at the
+       typical corner with clock activity, the trunk and lane branches
+       0.30 mW, and the 469 buffers above the gates 11.4 mW (estimates). Run
+       T10's final netlist had 9 chain stages and 535 buffers above the
+       gates (435 of them ``sg13g2_buf_16``), against 55 and 469 here. At
+       24 uW a tree buffer and 9 uW a chain stage the idle power falls by
+       about 1.2 mW, and the 28 clones add about 0.08 mW, so run T10's 19.98
+       of 193.02 mW (10.3%) becomes about 9.8% against the bound of 15%
+       (estimate).
+     - low
+     - None needed. The chains cost less than the tree buffers they replace.
+     - Idle power check (make power) on the next routed top
+   * - V24
+     - Clones in function and scan. The 28 clones' enable nets fan out to at
+       most 7 pins (``u_core_registers/_0002_``, six gates) and span at most
+       997 um (``clk_gate_clone_13``), and clone enables keep +0.495 ns of
+       setup or more at the slow corner. Each clone's test enable is
+       ``scan_en``, so every clone is open in shift mode. The shift-mode
+       timing of the trial holds +0.048 ns at the fast corner (the
+       ``res_data`` path of V14) and +1.61 ns of setup at the slow corner.
+       The chains were stitched after placement and hold no gate, so they
+       are unchanged. Each clone adds a latch that the synthesized netlist
+       lacks, and neither equivalence nor the gate-level bench was run on
+       the trial.
+     - low
+     - None needed for timing or scan.
+     - Sign-off ``equiv`` and ``gatesim`` and the scan shift simulation on
+       the next routed top, with the clones in the netlist
+   * - V25
+     - The clone loop takes every ``sg13g2_slgcp_1``, those of ``hclk``
+       included. In the trial the three ``hclk`` gates
+       (``u_ahb_slave/_287_``, ``_288_`` and ``u_crossing/u_host/_10_``) had
+       all their registers in the south region, so none was cloned. A cloned
+       ``hclk`` gate would keep its clock pin on ``hclk`` and be built in the
+       ``hclk`` tree, so its registers would still see the right clock, but
+       the regions serve nothing there, since the ``hclk`` tree is built
+       whole.
+     - low
+     - None needed for function. The loop can skip gates whose clock pin
+       was not on ``core_clk``, so that its count covers the regions only.
+     - Pre-CTS log of the next top run
+
+Rows V14 and V21 must be fixed before the next top run, because the trial
+already shows the clock-pin slew of sign-off failing and the longest clock
+nets are of the kind that failed the electrical check in runs T9 and T10.
+Rows V18 and V20 should go with them, since the loop's error check is small
+and the memories' hold rests on their clock slew. Rows V15 to V17 improve the
+gated trees and the repair of the gate enables, and can follow. Rows V19 and
+V22 to V25 leave the change as it is.
+
+Rows V14, V18, V21 and V25 were taken before run T11.
+A gate now joins the chain of the region whose registers it keeps and stands
+at their centre. ``repair_clock_nets`` buffers every clock net longer than
+600 um before the chains are set, in place of the ECO's split rule. The
+chain loop runs up to six rounds, stops with an error if the last still
+changes a chain, and prints a chain that stays at one stage. The common
+chain has four stages instead of five, so that the west spine's gate chain,
+at one stage in the trial, comes nearer its target. Only ``core_clk`` gates
+are cloned. A second trial with these changes settled in two rounds, with
+each chain's registers 3.27 to 3.48 ns against the lanes' 3.33 ns at the
+slow corner (placement parasitics, estimate). Rows V15, V16, V17 and V20
+were not taken in this run. Their cases stay open and are judged on the
+routed top by sign-off's slack and clocks checks.

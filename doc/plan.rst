@@ -334,32 +334,70 @@ The top's ``core_clk`` tree is built by script around the tree builder. A
 trunk of ``sg13g2_buf_16`` repeaters, at most 350 um apart, runs from the
 ``core_clk`` pin at the south column's mouth up the column to a hub in the
 middle of the spine. From the hub one buffer drives the two north lanes'
-clock pins and one the two south lanes' pins, each about 60 um away, so that
-all four lanes are clocked at the same time. The lanes' ``core_clk`` and
-``clk_en`` pins stand at the inner end of each lane's port edge, next to the
-column, because that is where the trunk passes.
+clock pins and one the two south lanes' pins, each about 60 um away, so
+that all four lanes are clocked at the same time. The lanes' ``core_clk``
+and ``clk_en`` pins stand at the inner end of each lane's port edge, next
+to the column, because that is where the trunk passes.
 
-The lanes' registers are clocked one lane insertion delay after their pins
-(2.45 ns at the slow corner in run L8). The top's registers and clock gates
-hang on a chain of ``sg13g2_buf_4`` pad buffers that leaves the hub, and the
-tree builder builds only the tree below the chain, the ``hclk`` tree and the
-gated nets. The padding therefore stands once, on the common trunk of every
-top register, where 5% OCV no longer acts on it for paths between top
-registers. Buffers are used instead of delay cells because they scale across
-corners as the lane's own tree buffers do. After the tree the chain's length
-is set so that the top's mean register arrival meets the lanes' mean
-register arrival, which each lane view records beside its timing model.
+The lanes' registers are clocked one lane insertion delay after their
+pins, as each lane view records it beside its timing model (2.37 ns at
+the slow corner in the views of the trial on run T10's placement). The
+top's registers need the same delay more than the lanes' pins. This
+padding is made of ``sg13g2_buf_4`` pad buffers, which scale across
+corners as the lane's own tree buffers do, and it is split by region so
+that no tree crosses a lane. The regions are the column north of the
+spine, the column south of it, and the spine west and east of the
+column's centre line. Below the hub a common chain of four stages
+feeds, for each region, one chain for its ungated registers and one for
+its clock gates. A gated register is clocked a gate and a gated tree
+after its gate, which is why the gates have a chain of their own.
 
-The twelve memory clock pins hang on a second, shorter chain from the hub
-and its own small tree. They are clocked 0.8 ns ahead of the top's registers,
-which with the paths' own delay covers the memories' input hold (up to
-1.02 ns at the slow corner with a leaf's clock slew) without delay cells,
-and gives the read paths 0.8 ns more.
+A register belongs to the region where it is placed, and a gate to the
+region of the registers it keeps, at whose centre it is placed. A gate
+whose registers stand in more than one region keeps the region with the
+most of them and is cloned once for each further region. A clone has the
+same enable and test enable, stands at the centre of its registers, and
+gives them the same gated clock as before. The tree builder builds only the
+trees below the region chains, the memories' branch, the ``hclk`` tree and
+every gated net, with a buffer every 300 um. The trunk, the lane branches
+and the chains stay as the script placed them. Before the chains are set,
+every clock net longer than 600 um is buffered.
 
-The tree builder does not balance gated nets against the ungated tree when
-it is given the nets to build, so registers behind the top's gates can be
-clocked up to about 0.1 ns after ungated ones (an estimate from a smaller
-block). Hold repair covers that skew.
+After the tree the chains are set in whole stages at the slow corner. In
+each round the mean arrival of the registers below each chain, through its
+gates, is compared with the lanes' mean register arrival, which is the lane
+pins' arrival plus the lane's insertion delay, and the chain is lengthened
+or shortened at its root end. A stage takes 0.13 to 0.26 ns at the slow
+corner, and a chain keeps at least one stage. The setting stops with an
+error if its sixth round still changes a chain. In the trial every chain's
+registers ended 0.03 to 0.09 ns after the lanes' registers. The constraints
+are then read again, because the port budgets count from the mean arrival,
+which the chains have moved.
+
+The padding is common only within a region. A path between two regions
+shares the trunk and the common chain, about 1.6 ns at the slow corner in
+the trial, and 5% on-chip variation acts on about 1.8 ns of clock path on
+each side, about 0.18 ns. Within a region the common path reaches the end
+of the region's chain. Because the chains are set at the slow corner, the
+top's registers move against the lanes' across corners, from 0.08 ns after
+them at the slow corner to 0.06 ns before them at the fast corner in the
+trial.
+
+The tree builder builds each gated net apart and does not balance it
+against the others. A gate and its tree take 0.15 to 0.9 ns at the slow
+corner, growing with the number of registers behind the gate, so the
+registers under one gate chain spread by up to 0.75 ns and hold repair
+covers the difference. The gates themselves see their clock that much
+before their registers, and the enable paths into them are the top's
+closest setup paths.
+
+The twelve memory clock pins hang on a chain of their own from the hub
+and a small tree. It is set so that the memories are clocked 0.8 ns
+ahead of the lanes' registers at the slow corner. With the paths' own
+delay this covers the memories' input hold (up to 1.02 ns at the slow
+corner with a leaf's clock slew) without delay cells, and gives the read
+paths 0.8 ns more. The lead falls to about 0.4 ns at the fast corner,
+where the memories' hold is also shorter.
 
 Scan
 ~~~~

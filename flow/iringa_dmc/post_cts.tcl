@@ -154,13 +154,21 @@ if {![file exists $lane_insertion_file]} {
 }
 set lane_insertion [string trim [read [open $lane_insertion_file]]]
 set early $::env(CLOCK_MEMORY_EARLY_NS)
+# Buffer long clock nets
+# The tree builder left clock nets of 1.0 to 1.9 mm on one buffer in a
+# trial, whose sinks were over the 150 ps clock-pin slew at typical; run T9
+# showed 2.06 ns of slew at sign-off on a 2.5 mm one that the placement
+# estimate had passed.
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
+estimate_parasitics -placement
+
 set chains {}
 foreach region {north south west east} {
   foreach kind {clk_pad clk_gate_pad} {
     if {[llength [top_chain ${kind}_$region]]} { lappend chains ${kind}_$region }
   }
 }
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   lassign [top_clock_arrivals] lane_pins registers memories
   set lane_registers [expr {$lane_pins + [sta::time_ui_sta $lane_insertion]}]
   puts [format "Post-CTS: round %d at slow: lane pins %.3f, lane registers %.3f, top registers %.3f,\
@@ -194,11 +202,17 @@ for {set round 1} {$round <= 4} {incr round} {
     puts [format "Post-CTS: %s chain of %d stages of %.3f ns, %d sinks at %.3f ns, %+d stages" \
       $name [llength $chain] [sta::time_sta_ui $stage] $sinks [sta::time_sta_ui $mean] $change]
     if {$change != 0} {
-      top_change_chain $name $change
-      set changed 1
+      if {[top_change_chain $name $change] != [llength $chain]} {
+        set changed 1
+      } else {
+        puts "Post-CTS: $name stays at [llength $chain] stages, its shortest"
+      }
     }
   }
   if {!$changed} break
+  if {$round == 6} {
+    utl::error FLW 53 "The clock pad chains did not settle in six rounds."
+  }
 
   detailed_placement
   estimate_parasitics -placement

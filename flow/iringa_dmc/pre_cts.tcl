@@ -121,13 +121,44 @@ proc top_iterm_region {iterm} {
   return [top_region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Clone each clock gate whose registers stand in more than one region
-# The clone takes the same enable and test enable and clocks the registers
-# of one region, so that each gated net stays inside its region. The gated
-# clock of every register is the same function as before.
+proc top_place_at_sinks {inst sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {int($sum_x / [llength $sinks])}] [expr {int($sum_y / [llength $sinks])}]
+  $inst setPlacementStatus PLACED
+}
+
+# Region of a clock gate: that of its registers
+# The placer can leave a gate in another region than its registers, and the
+# gate would then join the other region's chain (one gate's 96 registers in
+# the west spine hung on the east chain through 1.9 mm of wire in a trial).
+proc top_gate_region {inst} {
+  set counts [dict create]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict incr counts [top_iterm_region $iterm]
+  }
+  set best ""
+  dict for {region count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} { set best $region }
+  }
+  return $best
+}
+
+# Clone each core_clk gate whose registers stand in more than one region
+# Every gate stands at the centre of its registers. The clone takes the same
+# enable and test enable and clocks the registers of one region, so that
+# each gated net stays inside its region. The gated clock of every register
+# is the same function as before.
 set clones 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  if {[$inst findITerm CLK] ni $top_pins} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set by_region [dict create]
@@ -135,12 +166,17 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal]} continue
     dict lappend by_region [top_iterm_region $iterm] $iterm
   }
-  if {[dict size $by_region] < 2} continue
+  if {[dict size $by_region] < 2} {
+    top_place_at_sinks $inst [lindex [dict values $by_region] 0]
+    continue
+  }
   # The gate keeps the region with the most registers
   set keep ""
   dict for {region sinks} $by_region {
     if {$keep eq "" || [llength $sinks] > [llength [dict get $by_region $keep]]} { set keep $region }
   }
+  # Stand the gate by the registers that it keeps
+  top_place_at_sinks $inst [dict get $by_region $keep]
   dict for {region sinks} $by_region {
     if {$region eq $keep} continue
     set name clk_gate_clone_$clones
@@ -158,17 +194,11 @@ foreach inst [$block getInsts] {
     }
     set clone_net [top_clock_net $name]
     [$clone findITerm GCLK] connect $clone_net
-    set sum_x 0
-    set sum_y 0
     foreach iterm $sinks {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       $iterm disconnect
       $iterm connect $clone_net
     }
-    $clone setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-    $clone setPlacementStatus PLACED
+    top_place_at_sinks $clone $sinks
     incr clones
   }
 }
@@ -196,8 +226,12 @@ proc top_pad_chain {name from_net stages x y} {
 # (a trial of run T11).
 set by_region [dict create]
 foreach iterm $top_pins {
-  set kind [expr {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]] ? "clk_gate_pad" : "clk_pad"}]
-  dict lappend by_region "${kind}_[top_iterm_region $iterm]" $iterm
+  set inst [$iterm getInst]
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    dict lappend by_region "clk_gate_pad_[top_gate_region $inst]" $iterm
+  } else {
+    dict lappend by_region "clk_pad_[top_iterm_region $iterm]" $iterm
+  }
 }
 # The chains share their first CLOCK_PAD_STAGES stages, so that paths
 # between regions see only the regions' own stages as clock paths apart.
