@@ -91,3 +91,14 @@ report_worst_slack -max -digits 3
 # are short, so timing them without wires costs little.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -min -digits 3
+
+# Keep the round's slew repair off wire length
+# The round's repair_design split long nets by their estimated length even
+# where sign-off's wires met the limits, and timed the new halves without
+# wires: on run T10 such a round left an sg13g2_buf_1 (wire30231) driving
+# 334 fF at 2.1 ns of slew. With a wire length beyond the die, it buffers
+# only nets over a slew, capacitance or fanout limit.
+rename repair_design eco_stock_repair_design
+proc repair_design {args} {
+  eco_stock_repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) {*}$args
+}
