@@ -1,10 +1,27 @@
-# Window power at the typical corner
+# Window power at one corner
+
+# Collect the corner's libraries
+set corner $::env(POWER_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  lappend libraries $kit/sg13g2_sram/lib/${macro}_$corner.lib
+}
+
+# Stop on a missing input
+foreach file [concat $libraries [list $::env(POWER_LANE_NETLIST) $::env(POWER_TOP_NETLIST) \
+    $::env(POWER_LANE_SPEF) $::env(POWER_TOP_SPEF) $::env(POWER_ACTIVITY_TCL)]] {
+  if {![file isfile $file]} {
+    puts "power: FAIL, no $file"
+    exit 1
+  }
+}
 
 # Read the libraries
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+puts "power: corner $corner"
+foreach library $libraries {
+  puts "power: liberty $library"
+  read_liberty $library
 }
 
 # Link both levels
@@ -27,6 +44,7 @@ foreach lane $lanes {
   puts "power: [get_full_name $lane] parasitics $::env(POWER_LANE_SPEF)"
   read_spef -path [get_full_name $lane] $::env(POWER_LANE_SPEF)
 }
+report_parasitic_annotation > $::env(POWER_REPORT).parasitics
 
 # Annotate the window
 puts "power: activity $::env(POWER_ACTIVITY_TCL)"

@@ -33,30 +33,78 @@ class Report:
             out.write("\n".join(self.lines) + "\n")
 
 
-def read_power(path):
-    """Return the group rows of an OpenSTA power report, in watts."""
-    rows = {}
+class Unreadable(Exception):
+    pass
+
+
+NUMBER = r"[-+]?\d+(\.\d+)?([eE][-+]?\d+)?"
+SHARE = NUMBER + "%"
+
+
+def numbers(fields):
+    if not all(re.fullmatch(NUMBER, field) for field in fields):
+        raise ValueError
+    return [float(field) for field in fields]
+
+
+def report_lines(path):
+    """Yield the split lines of an OpenSTA power report that are not headers or rules."""
     with open(path) as report:
         for line in report:
             fields = line.split()
-            if fields and fields[0] in GROUPS:
-                rows[fields[0]] = [float(value) for value in fields[1:5]]
+            if not fields or re.fullmatch(r"-+", line.strip()):
+                continue
+            if fields[-4:] == ["Internal", "Switching", "Leakage", "Total"] or \
+                    fields == ["Power", "Power", "Power", "Power", "(Watts)"]:
+                continue
+            yield line, fields
+
+
+def read_power(path):
+    """Return the group rows of an OpenSTA power report, in watts."""
+    rows = {}
+    for line, fields in report_lines(path):
+        try:
+            if len(fields) == 6 and fields[0] in GROUPS and fields[0] not in rows \
+                    and re.fullmatch(SHARE, fields[5]):
+                rows[fields[0]] = numbers(fields[1:5])
+            elif not (len(fields) == 3 and all(re.fullmatch(SHARE, field) for field in fields)):
+                raise ValueError
+        except ValueError:
+            raise Unreadable(f"{path}: unparsed line: {line.rstrip()}")
     missing = [group for group in GROUPS if group not in rows]
     if missing:
-        raise SystemExit(f"power_check: {path}: no {', '.join(missing)} row")
+        raise Unreadable(f"{path}: no {', '.join(missing)} row")
     return rows
 
 
 def read_lane_power(path):
     lanes = {}
+    for line, fields in report_lines(path):
+        try:
+            if len(fields) != 5 or not fields[4].startswith("u_lane") or fields[4] in lanes:
+                raise ValueError
+            lanes[fields[4]] = numbers(fields[:4])[3]
+        except ValueError:
+            raise Unreadable(f"{path}: unparsed line: {line.rstrip()}")
+    if len(lanes) != 4:
+        raise Unreadable(f"{path}: expected four lane rows, found {len(lanes)}")
+    return lanes
+
+
+def read_parasitics(path):
+    """Return the counts of drivers without and with only part of their parasitics."""
+    counts = {}
     with open(path) as report:
         for line in report:
-            fields = line.split()
-            if len(fields) == 5 and fields[4].startswith("u_lane"):
-                lanes[fields[4]] = float(fields[3])
-    if len(lanes) != 4:
-        raise SystemExit(f"power_check: {path}: expected four lane rows, found {len(lanes)}")
-    return lanes
+            match = re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line.strip())
+            if match and match.group(2) not in counts:
+                counts[match.group(2)] = int(match.group(1))
+            elif line.strip():
+                raise Unreadable(f"{path}: unparsed line: {line.rstrip()}")
+    if len(counts) != 2:
+        raise Unreadable(f"{path}: no count of unannotated drivers")
+    return counts["unannotated"], counts["partially unannotated"]
 
 
 def read_unannotated(path):
@@ -73,8 +121,44 @@ def read_unannotated(path):
             elif fields == ["Unannotated", "pins:"]:
                 listing = True
             elif not (len(fields) == 2 and fields[1].isdigit()):
-                raise SystemExit(f"power_check: {path}: unparsed line: {line.rstrip()}")
+                raise Unreadable(f"{path}: unparsed line: {line.rstrip()}")
     return pins
+
+
+def read_sta_log(path, corner):
+    """Return the errors and the warnings by code of an OpenSTA run, after checking its libraries."""
+    with open(path) as log:
+        text = log.read()
+    libraries = re.findall(r"^power: liberty (\S+)$", text, re.M)
+    if re.search(rf"^power: corner {corner}$", text, re.M) is None or len(libraries) != 4 \
+            or not libraries[0].endswith(f"/sg13g2_stdcell_{corner}.lib") \
+            or not all(library.endswith(f"_{corner}.lib") for library in libraries):
+        raise Unreadable(f"{path}: the run did not read the four {corner} libraries")
+    if "power: reports in" not in text:
+        raise Unreadable(f"{path}: the run did not finish")
+    errors = re.findall(r"^Error.*$", text, re.M)
+    kinds = {}
+    for code, message in re.findall(r"^Warning (\d+): (.*)$", text, re.M):
+        kinds.setdefault(code, []).append(message)
+    return errors, kinds
+
+
+def corner_text(corner):
+    """Return the supply and temperature that a kit corner name gives, as 1.20 V, 25 C."""
+    match = re.fullmatch(r"[a-z]+_(\d+)p(\d+)V_(m?)(\d+)C", corner)
+    if match is None:
+        raise SystemExit(f"power_check: no supply and temperature in the corner name {corner}")
+    return f"{match.group(1)}.{match.group(2)} V, {'-' if match.group(3) else ''}{match.group(4)} C"
+
+
+def named(values, option):
+    pairs = {}
+    for value in values:
+        name, separator, text = value.partition("=")
+        if not separator or not text or name in pairs:
+            raise SystemExit(f"power_check: {option} {value} is not NAME=VALUE or names a corner twice")
+        pairs[name] = text
+    return pairs
 
 
 def read_run(path):
@@ -107,27 +191,40 @@ def flop_figures(records):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--idle", required=True, help="build stem of the idle window")
-    parser.add_argument("--workload", required=True, help="build stem of the sustained window")
+    parser.add_argument("--idle", required=True, help="name of the idle window")
+    parser.add_argument("--workload", required=True, help="name of the sustained window")
+    parser.add_argument("--gate", required=True, help="build folder of the gate-level runs")
     parser.add_argument("--rtl", required=True, help="build folder of the RTL runs")
-    parser.add_argument("--lane", required=True, help="lane netlist and parasitics, for the report")
-    parser.add_argument("--top", required=True, help="top netlist and parasitics, for the report")
+    parser.add_argument("--corner", action="append", default=[], help="CORNER=FOLDER of its power reports")
+    parser.add_argument("--parasitics", action="append", default=[], help="CORNER=TEXT naming its parasitics")
+    parser.add_argument("--judged", required=True, help="the corner at which the bound is judged")
+    parser.add_argument("--lane", required=True, help="lane netlist, for the report")
+    parser.add_argument("--top", required=True, help="top netlist, for the report")
     parser.add_argument("--bound", type=float, default=0.15)
     parser.add_argument("--period", type=float, default=8.333)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    corners = named(arguments.corner, "--corner")
+    sources = named(arguments.parasitics, "--parasitics")
+    if arguments.judged not in corners or any(corner not in sources for corner in corners):
+        raise SystemExit("power_check: every --corner needs its --parasitics, and --judged must be a --corner")
+    supplies = {corner: corner_text(corner) for corner in corners}
     report = Report(arguments.report)
-    stems = {"idle": arguments.idle, "sustained": arguments.workload}
+    windows = {"idle": arguments.idle, "sustained": arguments.workload}
+    stems = {window: f"{arguments.gate}/{name}" for window, name in windows.items()}
     tests = {"idle": "idle", "sustained": "workload"}
-    forced = arguments.idle.split("/")[-1].startswith("forced")
+    forced = arguments.idle.startswith("forced")
 
     report.say("Iringa-DMC idle power and clock gating")
     report.say(f"lane netlist: {arguments.lane}")
     report.say(f"top netlist:  {arguments.top}")
-    report.say(f"idle window:  {arguments.idle}{', every lane clk_en forced high' if forced else ''}")
-    report.say(f"sustained window: {arguments.workload}")
+    for corner in corners:
+        report.say(f"{corner} parasitics: {sources[corner]}")
+    report.say(f"idle window:  {stems['idle']}{', every lane clk_en forced high' if forced else ''}")
+    report.say(f"sustained window: {stems['sustained']}")
     report.say("Activity comes from a gate-level simulation of both netlists with the project's testbench.")
     report.say("Every cell pin is annotated in OpenSTA with its net's toggle rate and duty in the window.")
+    report.say("Each corner's power is computed from the same activity with that corner's Liberty and parasitics.")
     report.say()
 
     # Bench runs and window marks
@@ -153,25 +250,45 @@ def main():
         report.require(data["pins_missing"] == 0,
                        f"{window}: {data['pins'] - data['pins_missing']} of {data['pins']} connected cell pins "
                        f"and input ports annotated from the gate-level simulation")
-        unconnected = set(data["unconnected"])
-        stray = [pin for pin in read_unannotated(f"{stem}.power.annotation") if "/" in pin and pin not in unconnected]
-        report.require(not stray, f"{window}: OpenSTA leaves only output ports and unconnected cell pins "
-                                  f"unannotated{', not ' + stray[0] if stray else ''}")
 
-    # OpenSTA messages
-    for window, stem in stems.items():
-        with open(f"{stem}.sta.log") as log:
-            text = log.read()
-        errors = re.findall(r"^Error.*$", text, re.M)
-        warnings = re.findall(r"^Warning (\d+): (.*)$", text, re.M)
-        kinds = {}
-        for code, message in warnings:
-            kinds.setdefault(code, []).append(message)
-        report.require(not errors, f"{window}: OpenSTA ran without errors, {len(warnings)} warnings "
-                                   f"({', '.join(f'{len(kinds[code])} of kind {code}' for code in sorted(kinds))})"
-                                   f"{', first error ' + errors[0] if errors else ''}")
-        for code in sorted(kinds):
-            report.say(f"      warning {code}, first of {len(kinds[code])}: {kinds[code][0]}", quiet=True)
+    # OpenSTA at each corner
+    power, lanes, drivers = {}, {}, {}
+    for corner, folder in corners.items():
+        for window, name in windows.items():
+            stem = f"{folder}/{name}"
+            try:
+                errors, kinds = read_sta_log(f"{stem}.sta.log", corner)
+                count = sum(len(messages) for messages in kinds.values())
+                tally = ", ".join(f"{len(kinds[code])} of kind {code}" for code in sorted(kinds))
+                report.require(not errors, f"{corner}: {window}: OpenSTA ran on the {corner} libraries without "
+                                           f"errors, {count} warnings ({tally})"
+                                           f"{', first error ' + errors[0] if errors else ''}")
+                for code in sorted(kinds):
+                    report.say(f"      warning {code}, first of {len(kinds[code])}: {kinds[code][0]}", quiet=True)
+                unconnected = set(figures[window]["unconnected"])
+                stray = [pin for pin in read_unannotated(f"{stem}.power.annotation")
+                         if "/" in pin and pin not in unconnected]
+                report.require(not stray, f"{corner}: {window}: OpenSTA leaves only output ports and unconnected "
+                                          f"cell pins without activity{', not ' + stray[0] if stray else ''}")
+                drivers[corner, window] = read_parasitics(f"{stem}.power.parasitics")
+                lanes[corner, window] = read_lane_power(f"{stem}.power.lanes")
+                power[corner, window] = read_power(f"{stem}.power")
+            except Unreadable as error:
+                report.require(False, f"{corner}: {window}: {error}")
+            except OSError as error:
+                report.require(False, f"{corner}: {window}: cannot read {error.filename}")
+
+    # Parasitics of each corner against the judged corner's
+    judged = arguments.judged
+    for (corner, window), (none, part) in sorted(drivers.items()):
+        line = f"{corner}: {window}: parasitics leave {none} drivers without and {part} with only part of their nets"
+        if corner == judged:
+            report.say(f"      {line}")
+        else:
+            reference = drivers.get((judged, window))
+            report.require(reference == (none, part),
+                           f"{line}, as at {judged}{'' if reference is None else ' ({} and {})'.format(*reference)}")
+    report.say()
 
     # Root gates against the RTL
     for window, stem in stems.items():
@@ -259,33 +376,75 @@ def main():
                    f"{percent(idle_figures[0]):>13} {percent(idle_figures[1]):>7}")
     report.say()
 
-    # Power
-    power = {window: read_power(f"{stem}.power") for window, stem in stems.items()}
-    lanes = {window: read_lane_power(f"{stem}.power.lanes") for window, stem in stems.items()}
-    cells = {window: sum(rows[group][3] for group in ("Sequential", "Combinational", "Clock", "Pad"))
-             for window, rows in power.items()}
-    report.say("Power at the typical corner (1.20 V, 25 C) in mW, an estimate")
-    report.say(f"{'window':10} {'cells':>9} {'flops':>9} {'logic':>9} {'clock':>9} {'leakage':>9} {'lanes':>9} "
-               f"{'SRAMs':>9}")
-    for window, rows in power.items():
-        leakage = sum(rows[group][2] for group in ("Sequential", "Combinational", "Clock", "Pad"))
-        report.say(f"{window:10} {1e3 * cells[window]:>9.3f} {1e3 * rows['Sequential'][3]:>9.3f} "
-                   f"{1e3 * rows['Combinational'][3]:>9.3f} {1e3 * rows['Clock'][3]:>9.3f} {1e3 * leakage:>9.3f} "
-                   f"{1e3 * sum(lanes[window].values()):>9.3f} {1e3 * rows['Macro'][3]:>9.3f}")
+    # Power at each corner
+    cells = {}
+    for corner in corners:
+        if any((corner, window) not in power for window in windows):
+            continue
+        report.say(f"Power at {corner} ({supplies[corner]}) in mW, an estimate")
+        report.say(f"{'window':10} {'cells':>9} {'flops':>9} {'logic':>9} {'clock':>9} {'leakage':>9} {'lanes':>9} "
+                   f"{'SRAMs':>9}")
+        for window in windows:
+            rows = power[corner, window]
+            cells[corner, window] = sum(rows[group][3] for group in ("Sequential", "Combinational", "Clock", "Pad"))
+            leakage = sum(rows[group][2] for group in ("Sequential", "Combinational", "Clock", "Pad"))
+            report.say(f"{window:10} {1e3 * cells[corner, window]:>9.3f} {1e3 * rows['Sequential'][3]:>9.3f} "
+                       f"{1e3 * rows['Combinational'][3]:>9.3f} {1e3 * rows['Clock'][3]:>9.3f} "
+                       f"{1e3 * leakage:>9.3f} {1e3 * sum(lanes[corner, window].values()):>9.3f} "
+                       f"{1e3 * rows['Macro'][3]:>9.3f}")
+        report.say()
     report.say("Cells is the standard-cell power of both levels, the sum of the flops, logic and clock")
     report.say("columns. Lanes is the power of the four lane partitions with their SRAMs. SRAMs is the 18")
     report.say("macros, reported apart from the cells.")
     report.say()
 
-    # Idle share against the bound
-    ratio = cells["idle"] / cells["sustained"] if cells["sustained"] > 0 else None
-    report.require(cells["sustained"] > 0 and cells["idle"] > 0, "both windows have standard-cell power")
-    report.require(ratio is not None and ratio <= arguments.bound,
-                   f"idle standard-cell power is {percent(ratio)} of sustained, an estimate "
-                   f"(bound {percent(arguments.bound)})")
+    # Idle share at each corner
+    ratios = {}
+    for corner in corners:
+        idle, busy = cells.get((corner, "idle")), cells.get((corner, "sustained"))
+        if idle is not None and busy is not None:
+            report.require(idle > 0 and busy > 0, f"{corner}: both windows have standard-cell power")
+            ratios[corner] = idle / busy if idle > 0 and busy > 0 else None
+    report.say()
+    report.say(f"Idle against sustained standard-cell power, bound {percent(arguments.bound)}")
+    report.say(f"{'corner':16} {'supply':>14} {'idle mW':>9} {'sust. mW':>9} {'ratio':>7} {'bound':>6} {'judged':>7}")
+    for corner in corners:
+        ratio = ratios.get(corner)
+        verdict = "n/a" if ratio is None else "PASS" if ratio <= arguments.bound else "FAIL"
+        idle, busy = cells.get((corner, "idle")), cells.get((corner, "sustained"))
+        report.say(f"{corner:16} {supplies[corner]:>14} {'n/a' if idle is None else f'{1e3 * idle:.3f}':>9} "
+                   f"{'n/a' if busy is None else f'{1e3 * busy:.3f}':>9} {percent(ratio):>7} {verdict:>6} "
+                   f"{'yes' if corner == judged else 'no':>7}")
+    report.say(f"The bound is judged at {judged}, the corner of the project's power sign-off and workload figures.")
+    report.say("Every other corner is reported beside it and not judged.")
+    report.say()
+
+    # The bound at the judged corner, the others reported
+    over = []
+    for corner in corners:
+        ratio = ratios.get(corner)
+        if corner == judged:
+            report.require(ratio is not None and ratio <= arguments.bound,
+                           f"{corner}: idle standard-cell power is {percent(ratio)} of sustained, an estimate "
+                           f"(bound {percent(arguments.bound)})")
+        elif corner not in ratios:
+            continue
+        elif ratio is None:
+            report.require(False, f"{corner}: no idle share, since a window has no standard-cell power")
+        elif ratio <= arguments.bound:
+            report.say(f"info  {corner}: idle standard-cell power is {percent(ratio)} of sustained, within the "
+                       f"bound of {percent(arguments.bound)}, reported and not judged")
+        else:
+            over.append(corner)
+            report.say(f"info  {corner}: idle standard-cell power is {percent(ratio)} of sustained, over the "
+                       f"bound of {percent(arguments.bound)}. This corner is reported and not judged, and it "
+                       f"does not pass.")
     report.say()
     print(f"power_check: report in {arguments.report}")
-    report.say("POWER PASS" if not report.failures else f"POWER FAIL, {len(report.failures)} checks failed")
+    if report.failures:
+        report.say(f"POWER FAIL, {len(report.failures)} checks failed")
+    else:
+        report.say("POWER PASS" + "".join(f", {corner} over the bound and not judged" for corner in over))
     report.write()
     return 1 if report.failures else 0
 

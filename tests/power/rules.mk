@@ -4,13 +4,26 @@ POWER_BUILD := build/power
 POWER_LANE_RESULTS := build/lane/orfs/results/ihp-sg13g2/dmc_lane/base
 POWER_TOP_RESULTS := build/top/orfs/results/ihp-sg13g2/iringa_dmc/base
 
-# Netlists and parasitics of both levels
+# Netlists and typical parasitics of both levels
 POWER_LANE_NETLIST ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.v
 POWER_LANE_SPEF ?= build/lane_eco/orfs/results/ihp-sg13g2/dmc_lane/eco/6_final.spef
 POWER_TOP_FINAL_RESULTS := build/top/orfs/results/ihp-sg13g2/iringa_dmc/eco
 POWER_TOP_NETLIST ?= $(POWER_TOP_FINAL_RESULTS)/6_final.v
 POWER_TOP_SPEF ?= $(POWER_TOP_FINAL_RESULTS)/6_final.spef
 POWER_BOUND ?= 0.15
+
+# Slow-corner parasitics
+# The flow writes one typical SPEF a level, so the slow corner's come from
+# sign-off's extraction of the same layouts. The lane's views step runs it, and
+# the top's is run here from its ECO database. Set these two along with any
+# netlist override, to keep each level's netlist and parasitics of one layout.
+POWER_TOP_EXTRACT := $(POWER_BUILD)/extract/iringa_dmc
+POWER_LANE_SLOW_SPEF ?= build/lane_eco/extract/parasitics/slow_1p08V_125C.spef
+POWER_TOP_SLOW_SPEF ?= $(POWER_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef
+
+# Corners, the bound judged at the first
+POWER_CORNERS := typ_1p20V_25C slow_1p08V_125C
+POWER_JUDGED := $(firstword $(POWER_CORNERS))
 
 # Kit views and bench sources
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -32,11 +45,8 @@ POWER_VERILATOR := verilator --cc --exe --build --timing --trace-saif --trace-un
   -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL -DUNIT_DELAY= --top-module power_tb -o power_sim
 POWER_CELLS := python3 tests/power/cell_models.py --liberty $(POWER_LIBERTY)
 
-# Parasitics as described in the report
-POWER_LANE_TEXT = $(POWER_LANE_NETLIST) with $(if $(findstring /interim/,$(POWER_LANE_SPEF)),placement-estimated \
-  parasitics $(POWER_LANE_SPEF) (interim),$(POWER_LANE_SPEF))
-POWER_TOP_TEXT = $(POWER_TOP_NETLIST) with $(if $(findstring /interim/,$(POWER_TOP_SPEF)),placement-estimated \
-  parasitics $(POWER_TOP_SPEF) (interim),$(POWER_TOP_SPEF))
+# Sources as described in the report
+POWER_SOURCE = $(1)$(if $(findstring /interim/,$(1)), (placement-estimated, interim))
 
 # Copies of the netlists and parasitics
 # Every run works on its own copies, because the flow can rewrite a level's
@@ -47,21 +57,39 @@ POWER_LANE_COPY := $(POWER_COPY)/dmc_lane
 POWER_TOP_COPY := $(POWER_COPY)/iringa_dmc
 
 define POWER_SNAPSHOT
-@mkdir -p $(POWER_COPY)/new
+@mkdir -p $(POWER_COPY)/new.$(4)
 @for file in $(1) $(2); do test -f $$file || { echo "power: FAIL, no $(3) $$file"; exit 1; }; done
-@cp $(1) $(POWER_COPY)/new/dmc_lane.$(4)
-@cp $(2) $(POWER_COPY)/new/iringa_dmc.$(4)
-@(echo $(1) $(2); cd $(POWER_COPY)/new && sha256sum dmc_lane.$(4) iringa_dmc.$(4)) > $@.new
-@if cmp -s $@.new $@; then rm $@.new $(POWER_COPY)/new/*.$(4); \
-  else mv $(POWER_COPY)/new/*.$(4) $(POWER_COPY)/ && mv $@.new $@ && echo "power: $(3) changed"; fi
+@cp $(1) $(POWER_COPY)/new.$(4)/dmc_lane.$(4)
+@cp $(2) $(POWER_COPY)/new.$(4)/iringa_dmc.$(4)
+@(echo $(1) $(2); cd $(POWER_COPY)/new.$(4) && sha256sum dmc_lane.$(4) iringa_dmc.$(4)) > $@.new
+@if cmp -s $@.new $@; then rm $@.new $(POWER_COPY)/new.$(4)/*.$(4); \
+  else mv $(POWER_COPY)/new.$(4)/*.$(4) $(POWER_COPY)/ && mv $@.new $@ && echo "power: $(3) changed"; fi
 endef
 
 .PHONY: power-stamp-force
 $(POWER_BUILD)/gate/netlists.sha: power-stamp-force
 	$(call POWER_SNAPSHOT,$(POWER_LANE_NETLIST),$(POWER_TOP_NETLIST),netlist,v)
 
-$(POWER_BUILD)/gate/parasitics.sha: power-stamp-force
-	$(call POWER_SNAPSHOT,$(POWER_LANE_SPEF),$(POWER_TOP_SPEF),parasitics,spef)
+$(POWER_BUILD)/gate/parasitics_typ_1p20V_25C.sha: power-stamp-force
+	$(call POWER_SNAPSHOT,$(POWER_LANE_SPEF),$(POWER_TOP_SPEF),typical parasitics,typ_1p20V_25C.spef)
+
+# Refuse slow parasitics older than their level's netlist, since they would be
+# another layout's.
+$(POWER_BUILD)/gate/parasitics_slow_1p08V_125C.sha: power-stamp-force \
+  $(filter $(POWER_TOP_EXTRACT)/%,$(POWER_TOP_SLOW_SPEF))
+	@for pair in $(POWER_LANE_NETLIST):$(POWER_LANE_SLOW_SPEF) $(POWER_TOP_NETLIST):$(POWER_TOP_SLOW_SPEF); do \
+	  test ! -f $${pair#*:} -o ! $${pair#*:} -ot $${pair%%:*} \
+	  || { echo "power: FAIL, slow parasitics $${pair#*:} are older than $${pair%%:*}"; exit 1; }; done
+	$(call POWER_SNAPSHOT,$(POWER_LANE_SLOW_SPEF),$(POWER_TOP_SLOW_SPEF),slow parasitics,slow_1p08V_125C.spef)
+
+# Slow parasitics of the top
+$(POWER_TOP_EXTRACT)/parasitics/slow_1p08V_125C.spef: $(POWER_TOP_FINAL_RESULTS)/6_final.odb
+	@echo "power: sign-off's extraction of $(POWER_TOP_FINAL_RESULTS)"
+	@mkdir -p $(POWER_TOP_EXTRACT)
+	$(SIGNOFF) run signoff/iringa_dmc.toml -D results=$(POWER_TOP_FINAL_RESULTS) --only parasitics \
+	  --out $(POWER_TOP_EXTRACT) -j 2 > $(POWER_BUILD)/extract/iringa_dmc.log 2>&1 \
+	  || { tail -5 $(POWER_BUILD)/extract/iringa_dmc.log; rm -f $@; exit 1; }
+	test -f $@
 
 # RTL simulator
 $(POWER_BUILD)/rtl/obj/power_sim: $(POWER_RTL) $(POWER_BENCH) $(POWER_HARNESS) tests/power/cell_models.py
@@ -110,41 +138,68 @@ $(POWER_BUILD)/gate/%.json: $(POWER_BUILD)/gate/%.activity tests/power/activity.
 	python3 tests/power/activity.py --liberty $(POWER_LIBERTY) --top-netlist $(POWER_TOP_COPY).v \
 	  --lane-netlist $(POWER_LANE_COPY).v --activity $< --tcl $(basename $@).tcl --figures $@
 
-# Power of each window
-$(POWER_BUILD)/gate/%.power: $(POWER_BUILD)/gate/%.json $(POWER_BUILD)/gate/parasitics.sha tests/power/power.tcl
-	@echo "power: OpenSTA on the $* window"
-	POWER_LANE_NETLIST=$(POWER_LANE_COPY).v POWER_TOP_NETLIST=$(POWER_TOP_COPY).v \
-	  POWER_LANE_SPEF=$(POWER_LANE_COPY).spef POWER_TOP_SPEF=$(POWER_TOP_COPY).spef \
-	  POWER_ACTIVITY_TCL=$(basename $@).tcl POWER_REPORT=$@ \
-	  timeout 3600 sta -no_init -exit tests/power/power.tcl > $(basename $@).sta.log 2>&1 \
-	  || { tail -5 $(basename $@).sta.log; exit 1; }
-	grep "^power:" $(basename $@).sta.log
+# Power of each window at each corner
+define POWER_CORNER
+$(POWER_BUILD)/gate/$(1)/%.power: $(POWER_BUILD)/gate/%.json $(POWER_BUILD)/gate/parasitics_$(1).sha \
+  tests/power/power.tcl
+	@echo "power: OpenSTA on the $$* window at $(1)"
+	@mkdir -p $$(@D)
+	POWER_CORNER=$(1) POWER_LANE_NETLIST=$(POWER_LANE_COPY).v POWER_TOP_NETLIST=$(POWER_TOP_COPY).v \
+	  POWER_LANE_SPEF=$(POWER_LANE_COPY).$(1).spef POWER_TOP_SPEF=$(POWER_TOP_COPY).$(1).spef \
+	  POWER_ACTIVITY_TCL=$(POWER_BUILD)/gate/$$*.tcl POWER_REPORT=$$@ \
+	  timeout 3600 sta -no_init -exit tests/power/power.tcl > $$(basename $$@).sta.log 2>&1 \
+	  || { tail -5 $$(basename $$@).sta.log; exit 1; }
+	grep "^power:" $$(basename $$@).sta.log
+endef
+$(foreach corner,$(POWER_CORNERS),$(eval $(call POWER_CORNER,$(corner))))
+
+POWER_REPORTS = $(foreach corner,$(POWER_CORNERS),$(POWER_BUILD)/gate/$(corner)/$(1).power)
 
 .PRECIOUS: $(POWER_BUILD)/rtl/%_start.saif $(POWER_BUILD)/rtl/%_end.saif $(POWER_BUILD)/gate/%_start.saif \
-  $(POWER_BUILD)/gate/%_end.saif $(POWER_BUILD)/%.activity \
-  $(POWER_BUILD)/gate/%.json $(POWER_BUILD)/gate/%.power
+  $(POWER_BUILD)/gate/%_end.saif $(POWER_BUILD)/%.activity $(POWER_BUILD)/gate/%.json \
+  $(call POWER_REPORTS,%)
 
-POWER_CHECK = python3 tests/power/power_check.py --rtl $(POWER_BUILD)/rtl --bound $(POWER_BOUND) \
-  --lane "$(strip $(POWER_LANE_TEXT))" --top "$(strip $(POWER_TOP_TEXT))"
+POWER_CHECK = python3 tests/power/power_check.py --rtl $(POWER_BUILD)/rtl --gate $(POWER_BUILD)/gate \
+  --bound $(POWER_BOUND) \
+  --lane "$(call POWER_SOURCE,$(POWER_LANE_NETLIST))" --top "$(call POWER_SOURCE,$(POWER_TOP_NETLIST))" \
+  --judged $(POWER_JUDGED) \
+  --corner "typ_1p20V_25C=$(POWER_BUILD)/gate/typ_1p20V_25C" \
+  --parasitics "typ_1p20V_25C=$(call POWER_SOURCE,$(POWER_LANE_SPEF)) and $(call POWER_SOURCE,$(POWER_TOP_SPEF))" \
+  --parasitics "slow_1p08V_125C=$(call POWER_SOURCE,$(POWER_LANE_SLOW_SPEF)) and \
+  $(call POWER_SOURCE,$(POWER_TOP_SLOW_SPEF))"
+POWER_SLOW_CORNER = --corner "slow_1p08V_125C=$(POWER_BUILD)/gate/slow_1p08V_125C"
 POWER_INPUTS = $(POWER_BUILD)/rtl/idle.activity $(POWER_BUILD)/rtl/workload.activity \
-  $(POWER_BUILD)/gate/workload.power tests/power/power_check.py
+  $(call POWER_REPORTS,workload) tests/power/power_check.py
 
 # Bad input: the idle window with every lane clk_en held high must fail
 .PHONY: power-forced-enable
-power-forced-enable: $(POWER_INPUTS) $(POWER_BUILD)/gate/forced_idle.power
+power-forced-enable: $(POWER_INPUTS) $(call POWER_REPORTS,forced_idle)
 	@echo "power: the check must fail on the idle run with every lane clk_en forced high"
-	status=0; $(POWER_CHECK) --idle $(POWER_BUILD)/gate/forced_idle --workload $(POWER_BUILD)/gate/workload \
+	status=0; $(POWER_CHECK) $(POWER_SLOW_CORNER) --idle forced_idle --workload workload \
 	  --report $(POWER_BUILD)/forced_enable_report.txt > $(POWER_BUILD)/forced_enable.txt || status=$$?; \
-	  grep -E "^(FAIL|POWER)" $(POWER_BUILD)/forced_enable.txt; test $$status -eq 1
-	grep -q "^FAIL  idle standard-cell power is .* of sustained" $(POWER_BUILD)/forced_enable.txt
+	  grep -E "^(FAIL|info|POWER)" $(POWER_BUILD)/forced_enable.txt; test $$status -eq 1
+	grep -q "^FAIL  $(POWER_JUDGED): idle standard-cell power is .* of sustained" $(POWER_BUILD)/forced_enable.txt
 	@echo "power: the check failed on the forced enable, as it must"
+
+# Bad input: a slow report with a row that does not parse must fail
+POWER_GARBLED := $(POWER_BUILD)/garbled/slow_1p08V_125C
+.PHONY: power-garbled-report
+power-garbled-report: $(POWER_INPUTS) $(call POWER_REPORTS,idle)
+	@echo "power: the check must fail on a slow-corner report that does not parse"
+	rm -rf $(POWER_GARBLED) && mkdir -p $(POWER_GARBLED)
+	cp $(POWER_BUILD)/gate/slow_1p08V_125C/idle.* $(POWER_BUILD)/gate/slow_1p08V_125C/workload.* $(POWER_GARBLED)/
+	sed -i 's/^\(Sequential  *[^ ]*\) [^ ]*/\1 -nan(ind)/' $(POWER_GARBLED)/workload.power
+	status=0; $(POWER_CHECK) --corner "slow_1p08V_125C=$(POWER_GARBLED)" --idle idle --workload workload \
+	  --report $(POWER_BUILD)/garbled_report.txt > $(POWER_BUILD)/garbled.txt || status=$$?; \
+	  grep -E "^(FAIL|info|POWER)" $(POWER_BUILD)/garbled.txt; test $$status -eq 1
+	grep -q "^FAIL  slow_1p08V_125C: .*workload.power: unparsed line" $(POWER_BUILD)/garbled.txt
+	@echo "power: the check failed on the garbled report, as it must"
 
 # Idle power against the bound
 .PHONY: power
-.NOTPARALLEL: power power-forced-enable power-interim
-power: power-forced-enable $(POWER_INPUTS) $(POWER_BUILD)/gate/idle.power
-	$(POWER_CHECK) --idle $(POWER_BUILD)/gate/idle --workload $(POWER_BUILD)/gate/workload \
-	  --report $(POWER_BUILD)/report.txt
+.NOTPARALLEL: power power-forced-enable power-garbled-report power-interim
+power: power-forced-enable power-garbled-report $(POWER_INPUTS) $(call POWER_REPORTS,idle)
+	$(POWER_CHECK) $(POWER_SLOW_CORNER) --idle idle --workload workload --report $(POWER_BUILD)/report.txt
 
 # Interim netlists from the newest databases
 # A level without its 6_final.v and 6_final.spef is written from its newest
@@ -173,6 +228,6 @@ power-interim: $(if $(POWER_LANE_FINAL),,$(POWER_BUILD)/interim/dmc_lane.v) \
   $(if $(POWER_TOP_FINAL),,$(POWER_BUILD)/interim/iringa_dmc.v)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power \
 	  $(if $(POWER_LANE_FINAL),,POWER_LANE_NETLIST=$(POWER_BUILD)/interim/dmc_lane.v \
-	  POWER_LANE_SPEF=$(POWER_BUILD)/interim/dmc_lane.spef) \
+	  POWER_LANE_SPEF=$(POWER_BUILD)/interim/dmc_lane.spef POWER_LANE_SLOW_SPEF=$(POWER_BUILD)/interim/dmc_lane.spef) \
 	  $(if $(POWER_TOP_FINAL),,POWER_TOP_NETLIST=$(POWER_BUILD)/interim/iringa_dmc.v \
-	  POWER_TOP_SPEF=$(POWER_BUILD)/interim/iringa_dmc.spef)
+	  POWER_TOP_SPEF=$(POWER_BUILD)/interim/iringa_dmc.spef POWER_TOP_SLOW_SPEF=$(POWER_BUILD)/interim/iringa_dmc.spef)
