@@ -11,8 +11,8 @@ LANE_ECO_ROUND_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 LANE_ECO_ORFS := $(LANE_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
 LANE_ECO_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc \
-  flow/common/eco_round.tcl flow/common/eco_rounds.py flow/dmc_lane/eco.mk flow/dmc_lane/eco_route_setup.tcl \
-  $(LANE_FINAL_INPUTS) $(LANE_SDC)
+  flow/common/eco_round.tcl flow/common/eco_rounds.py flow/common/eco_edits.tcl flow/common/eco_clock.tcl \
+  flow/dmc_lane/eco.mk flow/dmc_lane/eco_route_setup.tcl $(LANE_FINAL_INPUTS) $(LANE_SDC)
 
 # Content stamp of the rounds' inputs
 .PHONY: lane-eco-stamp-force
@@ -22,10 +22,13 @@ $(LANE_ECO)/stamps/eco.sha: lane-eco-stamp-force $(LANE_STAMPS)/final.done
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lane: ECO inputs changed"; fi
 
 # ECO rounds on the routed lane, then the final database and GDS
-# Each round repairs slew, setup and hold on sign-off's parasitics of the
-# database that it starts from, routes the changed nets and repairs
-# antennas; sign-off's extraction and timing of its result then decide
-# whether it is kept. The hold margin of 0.12 ns leaves the lane 0.1 ns at
+# Each round reads sign-off's parasitics of the database that it starts
+# from, mends slow clock nets, upsizes the drivers of nets over a slew or
+# capacitance limit, repairs setup by sizing alone and then hold
+# (eco_edits.tcl), buffers what sizing left over a limit, routes the changed
+# nets and repairs antennas; sign-off's extraction and timing of its result
+# then decide whether it is kept. A rebuilt lane's first round with the
+# stock repair lost 0.52 ns of setup to wire buffers timed without wires. The hold margin of 0.12 ns leaves the lane 0.1 ns at
 # sign-off for its use in the top (flow/dmc_lane/config.mk).
 $(LANE_ECO)/stamps/eco.done: $(LANE_ECO)/stamps/eco.sha
 	@echo "lane: ECO rounds"
@@ -34,8 +37,9 @@ $(LANE_ECO)/stamps/eco.done: $(LANE_ECO)/stamps/eco.sha
 	  --base $(LANE_RESULTS) --results-root $(LANE_ECO_WORK)/results/ihp-sg13g2/dmc_lane --final eco \
 	  --work $(LANE_ECO)/rounds --rounds 3 --setup-target 0.05 --hold-target 0.1 --jobs 6 \
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/dmc_lane/eco_route_setup.tcl \
-	    ECO_REPAIR_TIMING=1 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.12 DETAILED_ROUTE_END_ITERATION=30 \
-	    MAX_REPAIR_ANTENNAS_ITER_DRT=3 ECO_DRC_REPORT="
+	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.12 DETAILED_ROUTE_END_ITERATION=30 \
+	    MAX_REPAIR_ANTENNAS_ITER_DRT=3 ECO_DRC_REPORT= ECO_EDITS_TCL=$(CURDIR)/flow/common/eco_edits.tcl \
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000"
 	$(LANE_ECO_ORFS) elapsed
 	touch $@
 

@@ -1,4 +1,4 @@
-# Edits of a top ECO round, before the round's slew repair
+# Edits of an ECO round, before its slew repair
 
 # Why sizing first
 # A round reads sign-off's parasitics, which hold only for nets whose pins

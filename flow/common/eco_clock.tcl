@@ -1,9 +1,10 @@
-# Clock edits of a top ECO round
+# Clock edits of an ECO round
 
 # Strengthen the drivers of slow clock nets
-# The pad chains end on an sg13g2_buf_4, which drives the tree builder's
-# first level across the spine (2.06 ns at its inputs at the slow corner in
-# run T9), and some gated nets hang straight on a clock gate's weak output.
+# At the top the pad chains end on an sg13g2_buf_4, which drove the tree
+# builder's first level across the spine (2.06 ns at its inputs at the slow
+# corner in run T9), and some gated nets hang straight on a clock gate's
+# weak output.
 # A buffer that drives a clock net with over 0.2 ns at a sink at any corner
 # becomes an sg13g2_buf_16, and a clock gate in that place gets an
 # sg13g2_buf_8 behind it. Where an sg13g2_buf_16 already drives over 0.5 ns
