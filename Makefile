@@ -56,7 +56,7 @@ top-signoff: top-eco lane-signoff
 	$(SIGNOFF) run signoff/iringa_dmc.toml
 
 own-checks: top-eco lane-eco-views
-	$(MAKE) -j1 scan latency power flat-timing clock-tree-report utilization
+	$(MAKE) -j1 -k scan latency power flat-timing clock-tree-report utilization partition-budgets flat-timing-excerpts
 
 clean:
 	rm -rf build/*

@@ -47,7 +47,7 @@ $(FLAT_TOP_EXTRACT)/parasitics: $(FLAT_TOP_ODB)
 FLAT_EXTRACTED = $(filter $(FLAT_TOP_EXTRACT)/parasitics,$(FLAT_TOP_SPEF))
 $(FLAT_TIMING_DIR)/%/figures.txt: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_EXTRACTED) flat-timing-force
 	@mkdir -p $(@D)
-	@rm -f $@
+	@rm -f $@ $(@D)/lane_boundary.txt
 	@echo "flat timing: $(subst _, mode at the ,$*) corner"
 	set -o pipefail; $(FLAT_INPUTS) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_OUT=$(@D) $(FLAT_STA) scripts/flat_timing/flat_timing.tcl 2>&1 | tee $(@D)/session.log \
@@ -120,5 +120,48 @@ FLAT_INTERIM_INPUTS = $(FLAT_NEWEST_TOP) $(FLAT_NEWEST_LANE) FLAT_CLOCKS=$(FLAT_
 flat-timing-interim: $(FLAT_NEWEST_FILES)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing $(FLAT_INTERIM_INPUTS) \
 	  FLAT_TIMING_DIR=$(FLAT_INTERIM_DIR)$(if $(FLAT_ESTIMATED),/estimated)
+
+# Partition budgets against the flat timing
+# The table reads the sessions that flat-timing left in FLAT_TIMING_DIR. It
+# must first stop on a port group that matches no lane pin and on a folder
+# without sessions. FLAT_RUN_NAME names the run in the table.
+FLAT_BUDGETS_DIR ?= $(FLAT_TIMING_DIR)/budgets
+FLAT_BUDGETS_TOML ?= signoff/dmc_lane.toml
+FLAT_RUN_NAME ?=
+FLAT_RUN_OPTION = $(if $(FLAT_RUN_NAME),--run "$(FLAT_RUN_NAME)")
+
+.PHONY: partition-budgets
+partition-budgets:
+	@mkdir -p $(FLAT_BUDGETS_DIR)/unmatched_group $(FLAT_BUDGETS_DIR)/no_sessions
+	@echo "partition budgets: the table must stop on a port group that matches no lane pin"
+	status=0; python3 scripts/flat_timing/budgets.py --toml scripts/flat_timing/tests/unmatched_group.toml \
+	  --flat $(FLAT_TIMING_DIR) --out $(FLAT_BUDGETS_DIR)/unmatched_group \
+	  > $(FLAT_BUDGETS_DIR)/unmatched_group/verdict.txt || status=$$?; \
+	  tail -2 $(FLAT_BUDGETS_DIR)/unmatched_group/verdict.txt; test $$status -eq 2
+	grep -q "ref_adress\* matches no lane port" $(FLAT_BUDGETS_DIR)/unmatched_group/verdict.txt
+	@echo "partition budgets: the table must stop without the flat timing sessions"
+	status=0; python3 scripts/flat_timing/budgets.py --toml $(FLAT_BUDGETS_TOML) --flat $(FLAT_BUDGETS_DIR)/no_sessions \
+	  --out $(FLAT_BUDGETS_DIR)/no_sessions > $(FLAT_BUDGETS_DIR)/no_sessions/verdict.txt || status=$$?; \
+	  tail -2 $(FLAT_BUDGETS_DIR)/no_sessions/verdict.txt; test $$status -eq 2
+	grep -q "missing flat timing figures" $(FLAT_BUDGETS_DIR)/no_sessions/verdict.txt
+	@echo "partition budgets: stopped as they should"
+	python3 scripts/flat_timing/budgets.py --toml $(FLAT_BUDGETS_TOML) --flat $(FLAT_TIMING_DIR) \
+	  --out $(FLAT_BUDGETS_DIR) $(FLAT_RUN_OPTION)
+
+# Excerpts of the flat timing for a run record
+# They must first stop on a setup report that has lost its slack lines.
+.PHONY: flat-timing-excerpts
+flat-timing-excerpts:
+	@echo "flat timing excerpts: they must stop on a setup report without its slack lines"
+	rm -rf $(FLAT_TIMING_DIR)/unparsed && mkdir -p $(FLAT_TIMING_DIR)/unparsed/func_slow
+	cp $(addprefix $(FLAT_TIMING_DIR)/func_slow/,figures.txt hold_paths.rpt) $(FLAT_TIMING_DIR)/unparsed/func_slow
+	grep -v "slack (" $(FLAT_TIMING_DIR)/func_slow/setup_paths.rpt > $(FLAT_TIMING_DIR)/unparsed/func_slow/setup_paths.rpt
+	status=0; python3 scripts/flat_timing/excerpts.py --out $(FLAT_TIMING_DIR)/unparsed/excerpts.rst \
+	  $(FLAT_TIMING_DIR)/unparsed/func_slow > $(FLAT_TIMING_DIR)/unparsed/verdict.txt || status=$$?; \
+	  tail -2 $(FLAT_TIMING_DIR)/unparsed/verdict.txt; test $$status -eq 2
+	grep -q "has no slack line" $(FLAT_TIMING_DIR)/unparsed/verdict.txt
+	@echo "flat timing excerpts: stopped as they should"
+	python3 scripts/flat_timing/excerpts.py --out $(FLAT_TIMING_DIR)/excerpts.rst $(FLAT_RUN_OPTION) \
+	  $(addprefix $(FLAT_TIMING_DIR)/,$(FLAT_SESSIONS))
 
 endif
