@@ -83,3 +83,8 @@ foreach net [$block getNets] {
 }
 global_connect
 puts "eco: $resized clock buffers resized, $split clock nets split, $buffered clock gates buffered"
+
+# Split clock nets over the fanout limit
+source $::env(COMMON_FLOW)/clock_fanout.tcl
+puts "eco: [clock_fanout_split 8 clk_eco_fanout] clock buffers added for fan-out"
+global_connect

@@ -40,9 +40,8 @@ proc eco_violating_drivers {} {
       set pin [get_pins -quiet $name]
       if {![llength $pin]} {
         # A port: its net's driver inside
-        set port [get_ports -quiet $name]
-        if {![llength $port]} continue
-        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+        if {![llength [get_ports -quiet $name]]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"] {
           lappend drivers [get_property $driver full_name]
         }
         continue
@@ -87,10 +86,17 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
 report_worst_slack -max -digits 3
 
 # Hold
-# Delay cells go in next to the late-clocked registers' inputs; their nets
-# are short, so timing them without wires costs little.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Delay cells go in next to the late-clocked registers' inputs, on paths
+# with ECO_HOLD_SETUP_GUARD of setup slack to spare. A rebuilt lane's round
+# whose hold repair kept no such guard lost 0.53 ns of setup once routed,
+# on fan-out nets that its delay cells had loaded.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_GUARD) -verbose
 report_worst_slack -min -digits 3
+
+# Setup by sizing again, after the delay cells
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+report_worst_slack -max -digits 3
 
 # Keep the round's slew repair off wire length
 # The round's repair_design split long nets by their estimated length even

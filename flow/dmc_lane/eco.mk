@@ -11,7 +11,7 @@ LANE_ECO_ROUND_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 LANE_ECO_ORFS := $(LANE_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
 LANE_ECO_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc \
-  flow/common/eco_round.tcl flow/common/eco_rounds.py flow/common/eco_edits.tcl flow/common/eco_clock.tcl \
+  flow/common/eco_round.tcl flow/common/eco_rounds.py flow/common/eco_edits.tcl flow/common/eco_clock.tcl flow/common/clock_fanout.tcl \
   flow/dmc_lane/eco.mk flow/dmc_lane/eco_route_setup.tcl $(LANE_FINAL_INPUTS) $(LANE_SDC)
 
 # Content stamp of the rounds' inputs
@@ -39,7 +39,7 @@ $(LANE_ECO)/stamps/eco.done: $(LANE_ECO)/stamps/eco.sha
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/dmc_lane/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.12 DETAILED_ROUTE_END_ITERATION=30 \
 	    MAX_REPAIR_ANTENNAS_ITER_DRT=3 ECO_DRC_REPORT= ECO_EDITS_TCL=$(CURDIR)/flow/common/eco_edits.tcl \
-	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000"
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3"
 	$(LANE_ECO_ORFS) elapsed
 	touch $@
 

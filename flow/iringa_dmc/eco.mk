@@ -12,7 +12,8 @@ TOP_ECO_ORFS := $(TOP_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
 TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) flow/common/eco_round.tcl flow/common/eco_rounds.py \
   flow/common/restore_obstructions.tcl flow/common/macro_obstructions.tcl flow/iringa_dmc/eco.mk \
-  flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/legalize_reach.tcl flow/common/eco_clock.tcl flow/common/eco_edits.tcl $(TOP_SDC)
+  flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/legalize_reach.tcl flow/common/eco_clock.tcl flow/common/eco_edits.tcl \
+  flow/common/clock_fanout.tcl $(TOP_SDC)
 
 # Content stamp of the rounds' inputs, beside the routed database's
 .PHONY: top-eco-stamp-force
@@ -39,7 +40,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/iringa_dmc/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
 	    ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt ECO_EDITS_TCL=$(CURDIR)/flow/common/eco_edits.tcl \
-	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000"
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3"
 	$(TOP_ECO_ORFS) elapsed
 	touch $@
 

@@ -160,6 +160,11 @@ set early $::env(CLOCK_MEMORY_EARLY_NS)
 # showed 2.06 ns of slew at sign-off on a 2.5 mm one that the placement
 # estimate had passed.
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
+
+# Split clock nets over the fanout limit
+source $::env(COMMON_FLOW)/clock_fanout.tcl
+puts "Post-CTS: [clock_fanout_split 8 clk_fanout] clock buffers added for fan-out"
+detailed_placement
 estimate_parasitics -placement
 
 set chains {}

@@ -31,7 +31,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/post_floorplan
 TOP_PLACE_INPUTS = $(TOP_CONFIG) flow/iringa_dmc/pre_global_place.tcl flow/iringa_dmc/post_global_place.tcl \
   flow/iringa_dmc/post_detail_place.tcl flow/common/scan_stitch.tcl flow/common/tie_share.tcl
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/pre_cts.tcl \
-  flow/iringa_dmc/post_cts.tcl
+  flow/iringa_dmc/post_cts.tcl flow/common/clock_fanout.tcl
 TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa_dmc/route.mk \
   flow/iringa_dmc/pre_global_route.tcl flow/common/block_antennas.tcl flow/iringa_dmc/port_buffers.tcl \
   flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/pre_detail_route.tcl flow/iringa_dmc/legalize_reach.tcl
