@@ -28,16 +28,22 @@ $(LANE_ECO)/stamps/eco.sha: lane-eco-stamp-force $(LANE_STAMPS)/final.done
 # (eco_edits.tcl), buffers what sizing left over a limit, routes the changed
 # nets and repairs antennas; sign-off's extraction and timing of its result
 # then decide whether it is kept. A rebuilt lane's first round with the
-# stock repair lost 0.52 ns of setup to wire buffers timed without wires. The hold margin of 0.12 ns leaves the lane 0.1 ns at
-# sign-off for its use in the top (flow/dmc_lane/config.mk).
+# stock repair lost 0.52 ns of setup to wire buffers timed without wires.
+# Its rounds with hold repair to 0.12 ns lost as much again: the delay
+# cells went in at the roots of the multiplier array's fan-out nets, and the
+# slew repair that followed buffered them without wires. The rounds
+# therefore repair only real hold misses, and the lane keeps the hold
+# margin that its flow leaves (HOLD_SLACK_MARGIN in config.mk), 0.037 ns
+# at sign-off after the rebuild against the 0.1 ns planned for its use in
+# the top. Flat timing judges the lanes' hold inside the top.
 $(LANE_ECO)/stamps/eco.done: $(LANE_ECO)/stamps/eco.sha
 	@echo "lane: ECO rounds"
 	@mkdir -p $(LANE_ECO)/stamps
 	$(PYTHON) flow/common/eco_rounds.py --toml signoff/dmc_lane.toml --orfs "$(LANE_ECO_ROUND_ORFS)" \
 	  --base $(LANE_RESULTS) --results-root $(LANE_ECO_WORK)/results/ihp-sg13g2/dmc_lane --final eco \
-	  --work $(LANE_ECO)/rounds --rounds 3 --setup-target 0.05 --hold-target 0.1 --jobs 6 \
+	  --work $(LANE_ECO)/rounds --rounds 3 --setup-target 0.05 --hold-target 0.0 --jobs 6 \
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/dmc_lane/eco_route_setup.tcl \
-	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.12 DETAILED_ROUTE_END_ITERATION=30 \
+	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.0 DETAILED_ROUTE_END_ITERATION=30 \
 	    MAX_REPAIR_ANTENNAS_ITER_DRT=3 ECO_DRC_REPORT= ECO_EDITS_TCL=$(CURDIR)/flow/common/eco_edits.tcl \
 	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3"
 	$(LANE_ECO_ORFS) elapsed
