@@ -103,8 +103,11 @@ report_worst_slack -max -digits 3
 # where sign-off's wires met the limits, and timed the new halves without
 # wires: on run T10 such a round left an sg13g2_buf_1 (wire30231) driving
 # 334 fF at 2.1 ns of slew. With a wire length beyond the die, it buffers
-# only nets over a slew, capacitance or fanout limit.
+# only nets over a slew, capacitance or fanout limit. Its margins, which
+# allow for placement estimates, are dropped as well, since the round times
+# on sign-off's wires: with the flow's 20% it buffered 33 nets of a rebuilt
+# lane that met the limits, and lost 0.62 ns of setup once routed.
 rename repair_design eco_stock_repair_design
 proc repair_design {args} {
-  eco_stock_repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) {*}$args
+  eco_stock_repair_design {*}$args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin 0 -cap_margin 0
 }
