@@ -270,3 +270,42 @@ routed result.
      - 0 router violations
      - see record
      - ``t9_top_new_outline.rst``
+   * - T11
+     - ec54c8b (RTL b4985eb)
+     - top
+     - clock tree by region from T10's placement, routed (0 violations),
+       sign-off's extraction and timing of the routed database; one trial
+       ECO round, dropped
+     - -0.358
+     - see record
+     - -0.315 fast
+     - 0
+     - 0 router violations
+     - see record
+     - ``t11_top_region_clock.rst``
+   * - L9
+     - 0bb4b9d to e863978
+     - lane
+     - rebuilt from synthesis by the current flow, routed; four ECO
+       trials, each dropped; full sign-off of the routed database: SIGNOFF
+       FAIL, 27 checks passed, electrical (11 pins) and clocks (1 pin)
+       failed
+     - +0.177
+     - see record
+     - +0.037
+     - 0
+     - 0 router violations
+     - see record
+     - ``t11_top_region_clock.rst``
+   * - T12
+     - e5eff96, ECO e863978 (RTL b4985eb)
+     - top
+     - the tree with review rows V14, V18, V21, V25 from T10's placement,
+       routed (0 violations), one ECO round kept, sign-off without DRC
+     - -0.431
+     - -4.946
+     - +0.005 slow, +0.011 fast
+     - 0
+     - 0 router violations, DRC not run
+     - see record
+     - ``t11_top_region_clock.rst``
