@@ -784,7 +784,10 @@ and the memories' hold rests on their clock slew. Rows V15 to V17 improve the
 gated trees and the repair of the gate enables, and can follow. Rows V19 and
 V22 to V25 leave the change as it is.
 
-Rows V14, V18, V21 and V25 were taken before run T11.
+Rows V14, V18, V21 and V25 were taken before run T12. Run T11 was routed
+without them and showed what V14 and V21 predicted (35 clock pins over
+150 ps at typical), and also root buffers of the tree builder driving 16
+sinks, so clock nets over the fanout limit are now split as well.
 A gate now joins the chain of the region whose registers it keeps and stands
 at their centre. ``repair_clock_nets`` buffers every clock net longer than
 600 um before the chains are set, in place of the ECO's split rule. The
