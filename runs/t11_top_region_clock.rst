@@ -267,10 +267,39 @@ V17's case. The next steps are to place each chain's stages on legal sites
 along their path and fix them there, and to keep the dispatcher's
 generator and job buffers on one region's gate chain.
 
-Not run on T12
---------------
+Sign-off and own checks on T12
+------------------------------
 
-The kit's DRC (1 h 45 min at the top in run T9) did not fit into the
-session. The other sign-off checks of the ECO database, scan, latencies and
-idle power were started on it; their results stand in the table of runs.
-Flat timing was not run on T12.
+Sign-off of the database after the ECO round, every check but the kit's
+DRC (``build/signoff/iringa_dmc_t12``): 25 checks pass, among them
+``equiv`` and ``gatesim`` with the cloned gates in the netlist, ``routing``,
+``antenna``, ``macros``, ``crossings``, ``structure``, ``mutants`` and
+``ir`` (0.24%). ``slack``, ``clocks`` and ``electrical`` stay open as above.
+That run found no full sign-off report of the lane (the folder held a
+partial run), so ``lvs`` and ``levels`` failed on the lane macro and the
+power check counted the lanes at their Liberty's power only (26.6 mW in
+all). The lane of run L8 was signed off again (SIGNOFF PASS, 29 checks),
+and those checks were run again on T12 with ``--record``
+(``build/signoff/iringa_dmc_t12b``): ``lvs`` and ``levels`` pass, and power
+is 193.4 mW with 0.24% of IR drop. So 27 of the checks run pass on T12.
+
+The own checks on T12's netlists, with the lanes of L8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - lane 2 of 2, top 12 of 12 chains, PASS
+   * - reference path, average-add-saturate
+     - 5 cycles on 24 of 24 beats, one cycle, PASS
+   * - idle power (judged at typical)
+     - 10.6% typical (20.56 of 193.45 mW), 10.5% slow (16.81 of
+       160.82 mW), PASS, estimates
+   * - flat timing
+     - setup -0.594 ns slow (72 endpoints), hold -0.105 ns fast (16), FAIL
+   * - partition budgets
+     - 11 of 16 rows over budget, FAIL (table in the integration guide)
+
+The kit's DRC (1 h 45 min at the top in run T9) was not run on T12.
