@@ -46,14 +46,25 @@ test:
 	$(PYTHON) scripts/run_tests.py
 
 # Every level to GDS and sign-off, then the own checks on the final netlists
+# The top's sign-off reads the lane's report (its LVS, levels and power), not
+# its verdict, so each level's exit status is kept and judged at the end: a
+# failing lane still leaves the top's figures.
 .PHONY: lane-signoff top-signoff own-checks
+SIGNOFF_STATUS := build/signoff/status
 signoff: lane-signoff top-signoff own-checks
+	@fail=; for design in dmc_lane iringa_dmc; do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$design 2>/dev/null || echo missing); \
+	  echo "signoff: $$design exit status $$status"; \
+	  test "$$status" = 0 || fail=1; \
+	done; test -z "$$fail"
 
 lane-signoff: lane-eco-views
-	$(SIGNOFF) run signoff/dmc_lane.toml
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/dmc_lane.toml; echo $$? > $(SIGNOFF_STATUS)/dmc_lane
 
 top-signoff: top-eco lane-signoff
-	$(SIGNOFF) run signoff/iringa_dmc.toml
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/iringa_dmc.toml; echo $$? > $(SIGNOFF_STATUS)/iringa_dmc
 
 own-checks: top-eco lane-eco-views
 	$(MAKE) -j1 -k scan latency power flat-timing clock-tree-report utilization partition-budgets flat-timing-excerpts
