@@ -10,11 +10,19 @@ puts "Views: $::env(DESIGN_NAME) at the $view_corner corner from $::env(VIEWS_ST
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEWS_STEM).odb
 
-# Constraints without port drivers
+# Constraints without port drivers or output loads
 # write_timing_model would count the clock port's driver into every arc, so
-# the SDC is read with SDC_FOR_VIEWS set.
+# the SDC is read with SDC_FOR_VIEWS set. It would also fold the SDC's output
+# load into every clock-to-output arc, while the level above adds the load
+# that it really puts on the pin: the lane's 180 fF made its fast view's
+# out_data arcs 0.14 to 0.17 ns slow, which hid hold misses into the top's
+# gather registers. set_load is therefore ignored while the SDC is read.
 set ::env(SDC_FOR_VIEWS) 1
+rename set_load views_set_load
+proc set_load {args} {}
 read_sdc $::env(TIMING_SDC)
+rename set_load {}
+rename views_set_load set_load
 
 # Parasitics
 # A routed block is read with the corner's extracted SPEF, a placed one with

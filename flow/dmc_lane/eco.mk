@@ -58,7 +58,12 @@ lane-eco: $(LANE_ECO)/stamps/eco.done
 # after the ECO.
 LANE_ECO_EXTRACT := $(LANE_ECO)/extract
 LANE_ECO_VIEWS := $(LANE_ECO)/views
-$(LANE_ECO)/stamps/views.done: $(LANE_ECO)/stamps/eco.done
+.PHONY: lane-eco-views-stamp-force
+$(LANE_ECO)/stamps/views.sha: lane-eco-views-stamp-force $(LANE_ECO)/stamps/eco.done
+	@sha256sum $(LANE_ABSTRACT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lane: view inputs changed"; fi
+
+$(LANE_ECO)/stamps/views.done: $(LANE_ECO)/stamps/views.sha
 	@echo "lane: views after the ECO"
 	$(SIGNOFF) run signoff/dmc_lane.toml -D results=$(LANE_ECO_RESULTS) --only parasitics --out $(LANE_ECO_EXTRACT)
 	for corner in slow typ fast; do \
