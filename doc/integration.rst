@@ -44,7 +44,11 @@ the partition budgets.
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
      - Timing model of each corner, written in a separate session with that
        corner's extracted parasitics and the clock tree propagated. Port
-       drivers are left out. The clock pins carry the block's insertion delay
+       drivers and output loads are left out, so that each arc holds the
+       block's own delay and the level above adds the load that it puts on
+       the pin (views written with the lane's 180 fF output load had fast
+       ``out_data`` arcs 0.14 to 0.17 ns slow, which hid hold misses at the
+       top). The clock pins carry the block's insertion delay
        as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (earliest and
        latest register).
      - The top's sign-off times the lanes with the lane's views. The top's
