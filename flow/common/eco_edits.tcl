@@ -107,7 +107,82 @@ report_worst_slack -max -digits 3
 # allow for placement estimates, are dropped as well, since the round times
 # on sign-off's wires: with the flow's 20% it buffered 33 nets of a rebuilt
 # lane that met the limits, and lost 0.62 ns of setup once routed.
+#
+# Its trees come from placement, in every round
+# repair_timing switches the parasitics source to the detailed routes when
+# it runs on a routed database, which the second round's start is once its
+# clock edits change nothing. repair_design then builds each tree from the
+# global router's routes, which after -start_incremental exist only for the
+# nets that the router has routed itself, and stops on RSZ-0074 at the
+# first net with loads outside its driver's gcell (run T12's second round).
+# The first round's trees come from placement, since its clock edits leave
+# the database unrouted; setting the source keeps both rounds alike.
+#
+# Its new buffers are sized on placement estimates
+# The buffers that repair_design adds come as sg13g2_buf_1 where the timer,
+# seeing their new nets without wires, finds that enough. Routed, such a
+# buffer drives the wire as well: in run L9's first round fanout19285
+# drove 8 loads and 205 fF at 1.29 ns of slew and lost 1.24 ns of setup on
+# the multiplier array's operand path; in the release run's first top round
+# fanout30370 drove 253 fF at 1.30 ns, and setup went from -0.394 to
+# -2.029 ns. After the repair, the round estimates every net's wires from
+# placement (nothing timing-driven follows in the round) and upsizes each
+# new buffer whose output slew is over ECO_NEW_BUFFER_SLEW, a step of drive
+# strength at a time.
 rename repair_design eco_stock_repair_design
 proc repair_design {args} {
+  est::set_parasitics_src placement
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
   eco_stock_repair_design {*}$args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin 0 -cap_margin 0
+  eco_size_new_buffers $before
+}
+
+proc eco_pin_slew {pin} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $slew} {
+      set slew $value
+    }
+  }
+  return $slew
+}
+
+proc eco_size_new_buffers {before} {
+  set target $::env(ECO_NEW_BUFFER_SLEW)
+  estimate_parasitics -placement
+  set new {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lappend new [$inst getName]
+  }
+  puts "eco: [llength $new] buffers added by the slew repair"
+  set upsized 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set changed 0
+    foreach name $new {
+      set cell [get_cells $name]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set slew [eco_pin_slew $output]
+      if {$slew <= $target} continue
+      set master [get_property $cell ref_name]
+      set larger [eco_next_size $master]
+      if {$larger eq ""} continue
+      puts [format "eco: %s %s drives %.3f ns of slew, now %s" $name $master $slew $larger]
+      replace_cell $cell $larger
+      incr changed
+    }
+    incr upsized $changed
+    if {!$changed} break
+  }
+  set worst 0.0
+  foreach name $new {
+    set slew [eco_pin_slew [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+    if {$slew > $worst} { set worst $slew }
+  }
+  puts [format "eco: %d upsizes of new buffers; worst new buffer output slew %.3f ns on placement estimates" $upsized $worst]
 }
