@@ -40,9 +40,13 @@ TOP_FINAL_INPUTS = $(TOP_CONFIG) $(TOP_VIEWS) flow/iringa_dmc/cts.mk flow/iringa
 
 # Content stamps
 # A stamp's date moves only when the hash of its stage's inputs changes, so a
-# stage is redone for a changed file and not for a fresh checkout.
+# stage is redone for a changed file and not for a fresh checkout. The
+# stamps hash the lane's views, so they are taken once the views are made:
+# in the release run R1 a parallel make hashed the views of an earlier build
+# before the lane's ECO had written new ones, built the top from the new
+# views, and a later make then took every top stage for changed.
 .PHONY: top-stamp-force
-$(TOP_STAMPS)/%.sha: top-stamp-force
+$(TOP_STAMPS)/%.sha: top-stamp-force | top-views
 	@mkdir -p $(TOP_STAMPS)
 	@sha256sum $(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: $* inputs changed"; fi
