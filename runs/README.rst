@@ -306,6 +306,21 @@ routed result.
      - -4.946
      - +0.005 slow, +0.011 fast
      - 0
-     - 0 router violations, DRC not run
+     - 0 router violations; the kit's DRC clean (run apart, 6,878 s)
      - see record
      - ``t11_top_region_clock.rst``
+   * - R1
+     - 1e8415f (lane flow stages built at e9bb293 with the same inputs)
+     - both
+     - release run of release 1.0: ``make signoff`` on a clean clone, both
+       levels to GDS with ECO rounds (each level's round 1 dropped), sign-off
+       and own checks. Lane SIGNOFF OPEN (27 pass; clocks, electrical open),
+       top SIGNOFF FAIL (25 pass; antenna, record failed; slack, clocks,
+       electrical, levels open)
+     - +0.177 lane, -0.394 top
+     - -1.981 top
+     - +0.037 lane; top -0.135 slow, -0.107 typical, -0.164 fast
+     - 0
+     - 0 router violations; the kit's DRC clean at both levels
+     - 659,090 lane, 911,590 top
+     - ``r1_release.rst``, ``r1_flat_timing.rst``

@@ -302,4 +302,6 @@ The own checks on T12's netlists, with the lanes of L8:
    * - partition budgets
      - 11 of 16 rows over budget, FAIL (table in the integration guide)
 
-The kit's DRC (1 h 45 min at the top in run T9) was not run on T12.
+The kit's DRC was run on T12 afterwards, on its own (``signoff run --only drc
+--out build/signoff/iringa_dmc_t12_drc``): ``PASS  drc  3 of 3 items passed,
+6878 s``.
