@@ -11,9 +11,59 @@
 # at its sinks, its net is split by a second one at the sinks' centre; the
 # tree builder ran some first-level branches 2.5 mm from a buffer in the
 # south column (run T9). The round then legalizes and routes them.
+#
+# Register clock pins on an upper level of the tree
+# The tree builder hangs a few registers on the nets between its levels of
+# sg13g2_buf_16, where the wire to them is long: in run L10's first round
+# banks/captured[33] sat on clknet_6_23_0_clk_regs at 0.201 ns at slow and
+# 161.6 ps at typical, against sign-off's 150 ps at typical, behind an
+# sg13g2_buf_16 that the edits above leave as it is. Where an sg13g2_buf_16
+# drives register clock pins over register_limit (0.17 ns at slow, which
+# is about 137 ps at typical on such wires, 1.24 times less), those pins get
+# an sg13g2_buf_8 of their own at their centre.
 set block [ord::get_db_block]
 set clock_limit 0.2
 set split_limit 0.5
+set register_limit 0.17
+
+proc eco_clock_isolate_registers {net limit index} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {![llength $pin] || [get_property $pin slew_max] <= $limit} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend sinks $iterm
+  }
+  if {![llength $sinks]} {
+    return 0
+  }
+  while {[$block findInst eco_clock_pin_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set name eco_clock_pin_buffer_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set near_net [odb::dbNet_create $block ${name}_out]
+  $near_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $near_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $near_net
+  $buffer setLocation [expr {int($sum_x / [llength $sinks])}] [expr {int($sum_y / [llength $sinks])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s for %d register clock pins of %s" $name [llength $sinks] [$net getName]]
+  return 1
+}
+set isolated 0
 set split 0
 report_worst_slack -max -digits 3
 set resized 0
@@ -34,7 +84,7 @@ foreach net [$block getNets] {
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $out_pin] -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$worst <= $clock_limit} continue
+  if {$worst <= $register_limit} continue
   if {$is_buffer && $master eq "sg13g2_buf_16" && $worst > $split_limit} {
     set sum_x 0
     set sum_y 0
@@ -62,7 +112,11 @@ foreach net [$block getNets] {
     $repeater setPlacementStatus PLACED
     puts [format "eco: %s at the sinks of %s, %.3f ns at its sinks" $name [$net getName] $worst]
     incr split
-  } elseif {$is_buffer && $master ne "sg13g2_buf_16"} {
+  } elseif {$is_buffer && $master eq "sg13g2_buf_16"} {
+    incr isolated [eco_clock_isolate_registers $net $register_limit $isolated]
+  } elseif {$worst <= $clock_limit} {
+    continue
+  } elseif {$is_buffer} {
     puts [format "eco: %s (%s) to sg13g2_buf_16, %.3f ns at its sinks" [$inst getName] $master $worst]
     replace_cell [get_cells [$inst getName]] sg13g2_buf_16
     incr resized
@@ -82,7 +136,7 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-puts "eco: $resized clock buffers resized, $split clock nets split, $buffered clock gates buffered"
+puts "eco: $resized clock buffers resized, $split clock nets split, $buffered clock gates buffered, $isolated register groups buffered"
 
 # Split clock nets over the fanout limit
 source $::env(COMMON_FLOW)/clock_fanout.tcl
