@@ -637,6 +637,18 @@ run, at most 15%. It rests on the lane root gates: with all four lane trees
 stopped, only the top's gated registers, the ungated tree trunk and leakage
 remain.
 
+The bound is judged at the typical corner (1.20 V, 25 C), the corner at
+which the sign-off command reports the workload's power, and the slow corner
+is reported beside it. ``make power`` measures it on the final routed
+netlists of both levels with their extracted parasitics, from gate-level
+activity of the bench's idle and workload runs. In the release run R1 idle
+power is 10.8% of full load at typical (20.85 of 193.73 mW) and 10.6% at
+slow (17.07 of 161.07 mW), estimates since the activity comes from a run
+without cell delays. The same report gives each clock gate's share of closed
+cycles and the flip-flops clocked without a data change, by group
+(``runs/r1_power.txt``; the gate-by-gate table of run G1 is in the gating
+table, "Clock gating figures").
+
 RTL freeze and outline
 ----------------------
 

@@ -187,5 +187,26 @@ Own checks
 
 The flat timing summary and worst paths are in ``r1_flat_timing.rst``.
 
+Hand-off views
+--------------
+
+After the run, ``make views`` in the same clone (no stage rebuilt) wrote
+every view of both levels from R1's final databases into ``build/handoff``
+and exited 0: for each level the GDS, LEF abstract, Liberty at slow, typical
+and fast, netlist, SPEF at the three corners, the SDC of both modes with
+their common file, and the port table; for the lane also its pin order
+(436 pins, 1,708.32 x 895.86 um outline). The pin order script failed, as
+it should, on its bad abstract (three problems) before it wrote the lane's.
+
+The first attempt at ``make views`` started to rebuild the top from
+synthesis and was stopped in placement: the top's content stamps had been
+taken at the start of R1, from the lane views of the earlier build in the
+clone, before the lane's ECO rewrote them. The databases that it rewrote
+(synthesis, floorplan, the start of placement) were byte-identical to R1's,
+which shows that R1's top was built from the final lane views. The later
+stages' done stamps were then touched by hand in their order, since their
+inputs' content was unchanged, and ``make views`` ran as above. Commit
+8a76cab takes the top's stamps after the lane's views are made.
+
 .. image:: images/top_r1_release.png
    :width: 480
