@@ -36,7 +36,12 @@ proc clock_fanout_split {limit prefix} {
     set size [expr {int(ceil([llength $placed] / double($groups)))}]
     for {set first 0} {$first < [llength $placed]} {incr first $size} {
       set group [lrange $placed $first [expr {$first + $size - 1}]]
-      set name ${prefix}_$added
+      # A later ECO round finds the earlier rounds' names taken
+      set index $added
+      while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+        incr index
+      }
+      set name ${prefix}_$index
       set buffer [odb::dbInst_create $block $master $name]
       set group_net [odb::dbNet_create $block ${name}_net]
       $group_net setSigType CLOCK

@@ -26,7 +26,21 @@ set clock_limit 0.2
 set split_limit 0.5
 set register_limit 0.17
 
-proc eco_clock_isolate_registers {net limit index} {
+# A name that no instance or net of the database has yet
+# A later round finds the names of the earlier rounds' edits taken: run T13's
+# second round stopped where odb::dbNet_create gave NULL for
+# eco_clock_repeater_0_out.
+proc eco_clock_free_name {stem} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${stem}_$index] ne "NULL" || [$block findNet ${stem}_${index}_out] ne "NULL"
+         || [$block findNet ${stem}_${index}_in] ne "NULL"} {
+    incr index
+  }
+  return ${stem}_$index
+}
+
+proc eco_clock_isolate_registers {net limit} {
   set block [ord::get_db_block]
   set sinks {}
   set sum_x 0
@@ -45,10 +59,7 @@ proc eco_clock_isolate_registers {net limit index} {
   if {![llength $sinks]} {
     return 0
   }
-  while {[$block findInst eco_clock_pin_buffer_$index] ne "NULL"} {
-    incr index
-  }
-  set name eco_clock_pin_buffer_$index
+  set name [eco_clock_free_name eco_clock_pin_buffer]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
   set near_net [odb::dbNet_create $block ${name}_out]
   $near_net setSigType CLOCK
@@ -64,6 +75,24 @@ proc eco_clock_isolate_registers {net limit index} {
   return 1
 }
 set isolated 0
+
+# A clock net that the tree builder did not name
+# The route stage's repair puts buffers on long clock wires and names them
+# wire*: in run T13's first round wire27987 (sg13g2_buf_16) drove six
+# registers of u_dispatcher and u_collector at 371 ps at typical. A buffer
+# counts as a clock buffer where its net is a clock net or reaches a clock
+# pin.
+proc eco_clock_leaf_p {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set split 0
 report_worst_slack -max -digits 3
 set resized 0
@@ -73,7 +102,8 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  set is_buffer [expr {[regexp {^sg13g2_buf_[0-9]+$} $master] && [string match clk* [$inst getName]]}]
+  set is_buffer [expr {[regexp {^sg13g2_buf_[0-9]+$} $master]
+    && ([string match clk* [$inst getName]] || [eco_clock_leaf_p $net])}]
   set is_gate [string match sg13g2_*lgcp* $master]
   if {!$is_buffer && !$is_gate} continue
   set out_pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
@@ -98,7 +128,7 @@ foreach net [$block getNets] {
     }
     set x [expr {$sum_x / [llength $sinks]}]
     set y [expr {$sum_y / [llength $sinks]}]
-    set name eco_clock_repeater_$split
+    set name [eco_clock_free_name eco_clock_repeater]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
     set far_net [odb::dbNet_create $block ${name}_out]
     $far_net setSigType CLOCK
@@ -113,7 +143,7 @@ foreach net [$block getNets] {
     puts [format "eco: %s at the sinks of %s, %.3f ns at its sinks" $name [$net getName] $worst]
     incr split
   } elseif {$is_buffer && $master eq "sg13g2_buf_16"} {
-    incr isolated [eco_clock_isolate_registers $net $register_limit $isolated]
+    incr isolated [eco_clock_isolate_registers $net $register_limit]
   } elseif {$worst <= $clock_limit} {
     continue
   } elseif {$is_buffer} {
@@ -121,7 +151,7 @@ foreach net [$block getNets] {
     replace_cell [get_cells [$inst getName]] sg13g2_buf_16
     incr resized
   } elseif {$is_gate} {
-    set name eco_gate_buffer_$buffered
+    set name [eco_clock_free_name eco_gate_buffer]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     set gate_net [odb::dbNet_create $block ${name}_in]
     $gate_net setSigType CLOCK
