@@ -63,7 +63,10 @@ $(LANE_ECO)/stamps/views.sha: lane-eco-views-stamp-force $(LANE_ECO)/stamps/eco.
 	@sha256sum $(LANE_ABSTRACT_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lane: view inputs changed"; fi
 
-$(LANE_ECO)/stamps/views.done: $(LANE_ECO)/stamps/views.sha
+# The views follow the ECO's result as well as their own inputs: with the
+# content stamp alone, run L11's ECO rounds changed the lane and its views
+# stayed those of the release run R1.
+$(LANE_ECO)/stamps/views.done: $(LANE_ECO)/stamps/views.sha $(LANE_ECO)/stamps/eco.done
 	@echo "lane: views after the ECO"
 	$(SIGNOFF) run signoff/dmc_lane.toml -D results=$(LANE_ECO_RESULTS) --only parasitics --out $(LANE_ECO_EXTRACT)
 	for corner in slow typ fast; do \
