@@ -324,3 +324,41 @@ routed result.
      - 0 router violations; the kit's DRC clean at both levels
      - 659,090 lane, 911,590 top
      - ``r1_release.rst``, ``r1_flat_timing.rst``
+   * - L10
+     - fe8cc25
+     - lane
+     - R1's lane, ECO rounds with the new buffers sized on placement
+       estimates; stopped in round 2
+     - +0.176
+     - see record
+     - +0.037
+     - 0
+     - round's route clean
+     - see record
+     - ``l10_eco_buffers.rst``
+   * - L11
+     - fe9386d, sign-off at 1bf9ee7
+     - lane
+     - R1's lane, three ECO rounds with the new buffer sizing and the
+       register clock-pin buffers, all kept; views, full sign-off: SIGNOFF
+       PASS, 29 checks
+     - +0.176
+     - 0.000
+     - +0.037
+     - 0
+     - 0 router violations; the kit's DRC clean
+     - 659,170
+     - ``l10_eco_buffers.rst``
+   * - T13
+     - fe8cc25
+     - top
+     - R1's routed top, two ECO rounds with the new buffer sizing, both
+       kept; final database and GDS, sign-off's extraction and timing of
+       each round (full sign-off not run)
+     - +0.106
+     - 0.000
+     - +0.051
+     - 0
+     - rounds' routes clean
+     - see record
+     - ``l10_eco_buffers.rst``
