@@ -619,7 +619,14 @@ corners, repairs slew and capacitance (with ``test_mode`` free of its case
 analysis), setup and hold, legalizes only new and resized cells, routes each
 changed net and the nets of the route stage's last violations globally and
 in detail, and repairs antennas. Nets that a round changes are timed without
-wires until it has routed them, so a round's own slack is not a result. The
+wires until it has routed them, so a round's own slack is not a result. For
+that reason the buffers that the slew repair adds are sized afterwards on
+placement estimates of every net, to at most 0.3 ns of output slew: sized
+without wires they came as ``sg13g2_buf_1`` driving up to 253 fF once
+routed, and every such round lost setup (runs L9, R1; record L10 to T14).
+The round's clock edits strengthen slow clock nets, including those that the
+route stage's repair buffered, and give register clock pins on long
+upper-level clock wires a buffer of their own. The
 sign-off command then extracts the round's result with the kit's rules and
 times it, and the round is kept only if no slack class is worse by more than
 5 ps and one of them gained. The next round's slew repair sees the previous

@@ -172,3 +172,38 @@ round's extracted parasitics, gave -0.684 ns of setup against sign-off's
 -0.283 ns; the round judges nothing on it, but the gap is not explained.
 T13 ended with its final database and GDS; its full sign-off was not run,
 since T14 takes over from the same start.
+
+T14: the top's rounds with the clock edits of 0ca081e
+-----------------------------------------------------
+
+T14 runs the top's two ECO rounds of commit fdc695a (the clock edits of
+0ca081e and the buffer sizing of fe8cc25) on R1's routed top, with the lane
+views of L11, and then R1's lane for the final stage and the sign-off (see
+below)::
+
+    eco: start {'setup': -0.393954, 'hold': -0.294007, 'over': 165}
+    eco: round 1 {'setup': -0.21054, 'hold': 0.004432, 'over': 25} slack kept
+    eco: round 2 {'setup': 0.076981, 'hold': 0.050359, 'over': 13} slack kept
+
+Against L11's views the start's hold is -0.294 ns (-0.164 ns against R1's).
+Round 1's clock edits upsized 9 clock buffers (two of them ``wire28043`` and
+``max_length28000``, which the route stage's repair had put on clock nets),
+split 5 clock nets and gave two register groups a buffer of their own
+(``eco_clock_pin_buffer_1`` for the six registers on ``net27986``). After it
+no register clock pin is over 150 ps at typical. After round 2, setup and
+hold are met at every corner in both modes on sign-off's extraction
+(+0.077 ns, +0.050 ns); left over are 6 pins over the slew limit at slow
+(``u_collector/_2471_/C`` 1.293 ns, driven by ``u_collector/_2468_``, an
+``sg13g2_nand2_2``, the kit's largest nand2, through 260 fF and about
+550 um; ``place22180/A`` 1.069 ns behind an ``sg13g2_buf_16``) and
+``u_collector/done[163]`` 0.519 ns from the mean clock arrival at slow.
+
+The final stage then stopped: the step that moves the lane master's Metal5
+obstructions back from the block into the master found 3,408 shapes in the
+block and expected 3,424 from L11's abstract. L11's ECO routed four more
+Metal5 shapes in each lane, and the top was routed around R1's. The top of
+R1 and the lane of L11 are therefore not one layout: a top routed against
+L11's lane needs the top rebuilt from its views, which ``make signoff`` does
+and which was not run. T14's final stage and sign-off use R1's lane (views,
+GDS, sign-off report), around whose Metal5 the top was routed. The rounds
+were timed against L11's views.
