@@ -362,3 +362,17 @@ routed result.
      - rounds' routes clean
      - see record
      - ``l10_eco_buffers.rst``
+   * - T14
+     - fdc695a, final stage and sign-off at 2a10b9e
+     - top
+     - R1's routed top, two ECO rounds with the new buffer sizing and clock
+       edits against L11's lane views, both kept; final stage, full
+       sign-off and own checks with R1's lane; no verdict (the machine was
+       shut down during its DRC), at best OPEN: electrical, clocks, levels
+     - +0.077
+     - 0.000
+     - +0.050
+     - 0
+     - 0 router violations; DRC not finished
+     - 916,490
+     - ``l10_eco_buffers.rst``

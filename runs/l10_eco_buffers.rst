@@ -207,3 +207,57 @@ L11's lane needs the top rebuilt from its views, which ``make signoff`` does
 and which was not run. T14's final stage and sign-off use R1's lane (views,
 GDS, sign-off report), around whose Metal5 the top was routed. The rounds
 were timed against L11's views.
+
+T14's sign-off and own checks, at 2a10b9e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/iringa_dmc.toml`` on T14's final database, with R1's
+lane, and the own checks (``make scan latency power flat-timing
+clock-tree-report utilization partition-budgets flat-timing-excerpts``)
+in the same clone::
+
+    PASS  slack        36 of 36 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  lvs          11 of 11 items passed
+    OPEN  electrical   17 of 19 items passed
+      fail slew/func/slow_1p08V_125C: 6 pins over; worst u_collector/_2471_/C 1.293 ns (at most 1)
+    OPEN  clocks       15 of 16 items passed
+      fail port_skew/func/slow_1p08V_125C/core_clk: 0.51879 ns (at most 0.5),
+        u_collector/done[163]$_DFFE_PN0P_/CLK at 3.917, mean 3.398
+
+The kit's DRC, the last check of the run, was still running when the machine
+was shut down, and its result and the run's verdict were lost with the
+machine. T14 therefore has no DRC result and no SIGNOFF line; with the
+checks above it is at best OPEN (electrical, clocks and levels).
+
+The other checks pass (routing, IR drop, power, equivalence, gate
+simulation, coverage, mutants, macros among them). ``levels`` is open
+because R1's lane is OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result, T14 with R1's lane
+   * - Flat timing
+     - PASS at every corner in both modes: setup +0.077 ns (func slow),
+       hold +0.037 ns (func fast, inside the lanes); lane boundary setup
+       +1.143 / +1.139 ns, hold +0.194 / +0.141 ns at fast
+   * - Scan shift, latencies
+     - PASS, PASS
+   * - Idle power
+     - PASS: 10.7% typical (20.72 of 193.71 mW), 10.5% slow, estimates
+   * - Clock tree report
+     - PASS; top flip-flops 2.939 to 3.941 ns at slow (mean 3.396, spread
+       1.002 ns against 1.442 ns in R1); clock-pin slew of the flip-flops
+       at most 122.8 ps at typical; the SRAM clock pins reach 355.8 ps at
+       typical (``u_residual_buffer/g_sram[0]``), which sign-off's clocks
+       check, counting flip-flops, does not judge
+   * - Utilization
+     - top start 45.65% against 52% (FAIL, unchanged), final 56.53%
+   * - Partition budgets
+     - 10 of 16 rows over (lane outputs 5.570 ns against 4 ns, scan paths,
+       output hold -0.045 ns, ``clk_en`` 1.048 ns, input hold -0.001 ns)
+
+.. image:: images/top_t14_routed.png
+   :width: 480
