@@ -626,7 +626,12 @@ without wires they came as ``sg13g2_buf_1`` driving up to 253 fF once
 routed, and every such round lost setup (runs L9, R1; record L10 to T14).
 The round's clock edits strengthen slow clock nets, including those that the
 route stage's repair buffered, and give register clock pins on long
-upper-level clock wires a buffer of their own. The
+upper-level clock wires a buffer of their own. At the top, a net that
+sign-off's wires still leave over a slew or capacitance limit once sizing is
+done (a driver with no larger size, or a load at the far end of a long wire)
+gets an ``sg13g2_buf_8`` halfway between its driver and its far loads: the
+slew repair, on placement estimates, did not see such nets, and run T14
+ended with 6 of them. The
 sign-off command then extracts the round's result with the kit's rules and
 times it, and the round is kept only if no slack class is worse by more than
 5 ps and one of them gained. The next round's slew repair sees the previous
