@@ -125,5 +125,81 @@ proc eco_buffer_extracted_violators {} {
   }
   puts "eco: $count buffers on nets over a limit on sign-off's wires"
 }
-eco_buffer_extracted_violators
 
+# Buffer weak drivers on the paths that miss setup
+# Sizing cannot mend a stage whose driver has no larger size, and the
+# round's setup repair sizes only (buffers timed without wires lost setup
+# once routed, runs T9 and T10). In run R2, after two rounds, the top's
+# worst path (-0.138 ns at slow) ended in u_dispatcher's
+# g_job_buffer[1].u_beat_queue/_1929_, an sg13g2_nor3_2 (the kit's largest
+# nor3) that drove 96.8 fF of wire into a clock gate's enable at 0.962 ns of
+# slew and 0.79 ns of delay, and the slow edge set the gate's setup time at
+# 0.393 ns. On each path that misses setup on sign-off's wires, an output of
+# a logic cell with no larger size whose slew is over ECO_PATH_SLEW gets an
+# ECO_WIRE_BUFFER a fifth of the way from the driver to its loads' centre,
+# which then drives every load: the weak driver sees a short wire and the
+# buffer the long one.
+proc eco_buffer_weak_path_drivers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_WIRE_BUFFER)]
+  set limit $::env(ECO_PATH_SLEW)
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[eco_pin_slew $pin] <= $limit} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} continue
+      set cell_master [get_property $cell ref_name]
+      # Buffers and clock gates are no weak drivers
+      if {![string match sg13g2_* $cell_master] || [string match *lgcp* $cell_master]
+          || [string match sg13g2_buf_* $cell_master]} continue
+      if {[eco_next_size $cell_master] ne ""} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [eco_clock_leaf_p $net]} continue
+      dict set nets [$net getName] [format "%s %s %.3f ns" [get_full_name $pin] $cell_master [eco_pin_slew $pin]]
+    }
+  }
+  set count 0
+  dict for {net_name why} $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    lassign [lrange [$driver getAvgXY] 1 2] from_x from_y
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend loads $iterm
+    }
+    if {![llength $loads]} continue
+    set x [expr {int($from_x + 0.2 * ($sum_x / [llength $loads] - $from_x))}]
+    set y [expr {int($from_y + 0.2 * ($sum_y / [llength $loads] - $from_y))}]
+    set name [eco_clock_free_name eco_path_buffer]
+    set buffer [odb::dbInst_create $block $master $name]
+    set load_net [odb::dbNet_create $block ${name}_out]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s at (%.1f, %.1f) um drives the %d loads of %s (%s)" \
+      $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $loads] $net_name $why]
+    incr count
+  }
+  puts "eco: $count buffers behind weak drivers on paths that miss setup"
+}
+
+eco_buffer_extracted_violators
+if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) ne ""} {
+  eco_buffer_weak_path_drivers
+}

@@ -27,7 +27,8 @@ $(TOP_STAMPS)/eco.sha: top-eco-stamp-force $(TOP_STAMPS)/final.done
 # from, mends slow clock nets, upsizes the drivers of nets over a slew or
 # capacitance limit, repairs setup by sizing alone and then hold
 # (eco_edits.tcl), buffers the nets that sign-off's wires still leave over
-# a limit halfway to their far loads (eco_wire_buffers.tcl), buffers what sizing left over a limit with test_mode
+# a limit halfway to their far loads and weak drivers on paths that miss
+# setup (eco_wire_buffers.tcl), buffers what sizing left over a limit with test_mode
 # free, routes the changed nets and the route stage's last violations, and
 # repairs antennas. Sign-off's extraction and timing of its result then decide
 # whether it is kept. The kept database gets the lane master's Metal5
@@ -41,7 +42,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/iringa_dmc/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
 	    ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt ECO_EDITS_TCL=$(CURDIR)/flow/iringa_dmc/eco_edits.tcl \
-	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 ECO_WIRE_BUFFER=sg13g2_buf_8"
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_PATH_SLEW=0.6"
 	$(TOP_ECO_ORFS) elapsed
 	touch $@
 
