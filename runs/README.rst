@@ -376,3 +376,28 @@ routed result.
      - 0 router violations; DRC not finished
      - 916,490
      - ``l10_eco_buffers.rst``
+   * - R2 lane
+     - 8fa5064 (lane stages to the clock tree built at 5f097a9, same inputs)
+     - lane
+     - ``make signoff`` from a clean checkout: to GDS, one ECO round kept,
+       SIGNOFF PASS (29 checks)
+     - +0.176
+     - 0.000
+     - +0.037
+     - 0
+     - 0 router violations; the kit's DRC clean
+     - 659,166
+     - ``r2_clean.rst``
+   * - R2 top
+     - 8fa5064
+     - top
+     - ``make signoff`` from a clean checkout, against R2's lane: to GDS, two
+       ECO rounds kept (start -0.523 / -0.124 ns, 174 misses);
+       sign-off FAIL on slack; LVS, routing, antennas, IR pass
+     - -0.138
+     - -0.226
+     - +0.020
+     - 0
+     - 0 router violations; DRC not finished at this commit
+     - see record
+     - ``r2_clean.rst``
