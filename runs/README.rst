@@ -401,3 +401,16 @@ routed result.
      - 0 router violations; DRC not finished at this commit
      - see record
      - ``r2_clean.rst``
+   * - T15
+     - 6bada28, in R2's clone
+     - top
+     - one ECO round with buffers behind weak drivers on paths that miss
+       setup, on R2's second round; final stage; sign-off without the kit's
+       DRC (29 checks pass, record renewed), flat timing PASS
+     - +0.198
+     - 0.000
+     - +0.021
+     - 0
+     - 0 router violations; DRC not run
+     - 909,441
+     - ``r2_clean.rst``

@@ -127,9 +127,8 @@ The last stage is the cause: an ``sg13g2_nor3_2``, the kit's largest nor3,
 drives a long wire into a clock gate's enable, and its slow edge costs 0.79
 ns of delay and 0.39 ns of the gate's setup time. Sizing cannot mend it, the
 round's setup repair buffers nothing, and its slew is under the 1 ns limit, so
-the step of 8fa5064 did not see it. Commit 6bada28 adds a step for it; its
-trial, run T15 (one round on R2's round 2), had not finished when this
-record was written.
+the step of 8fa5064 did not see it. Commit 6bada28 adds a step for it, tried in
+run T15 (below).
 
 Sign-off of the top
 -------------------
@@ -151,3 +150,87 @@ clocks is the pending row that 8fa5064 still had for each: nothing fails
 under it, and sign-off fails a stale row; the rows are removed in the commit
 that records this run. The kit's DRC of R2's top had not finished when this record was
 written; the level, goals and record checks come after it.
+
+T15: one more ECO round on R2's top
+-----------------------------------
+
+Run T15 is one ECO round with the step of commit 6bada28 on the database of
+R2's second round, in R2's clone (``flow/common/eco_rounds.py`` with
+``--rounds 1``, the top's round variables as in ``flow/iringa_dmc/eco.mk``
+at 6bada28 and ``ECO_PATH_SLEW=0.6``), then the final stage. On each path
+that misses setup on sign-off's wires, the step buffers a logic cell of the
+kit's largest size whose output slew is over 0.6 ns::
+
+    eco: eco_path_buffer_0 ... drives the 1 loads of u_dispatcher/u_scheduler/_1162_
+         (u_dispatcher/u_scheduler/_1659_/Y sg13g2_a221oi_1 0.667 ns)
+    eco: eco_path_buffer_1 ... drives the 1 loads of .../g_job_buffer[1].u_beat_queue/_0008_
+         (.../g_job_buffer[1].u_beat_queue/_1929_/Y sg13g2_nor3_2 0.962 ns)
+    eco: eco_path_buffer_2 ... drives the 1 loads of .../g_job_buffer[1].u_beat_queue/_0004_
+         (.../g_job_buffer[1].u_beat_queue/_1903_/Y sg13g2_nor3_2 0.922 ns)
+    eco: 3 buffers behind weak drivers on paths that miss setup
+    eco: 14 nets to route again
+
+    round variant setup_ns hold_ns pins_over result
+    0 eco2 -0.138 0.020 2 start
+    1 t151 0.198 0.021 2 slack kept
+
+(the two counted in ``pins_over`` are again the stale pending rows.) With
+three buffers, setup goes from -0.138 to +0.198 ns at slow; hold is +0.021
+ns (+0.025 ns at fast), every slew, capacitance and fanout limit is met,
+clock-pin slew is at most 121.0 ps at typical and the port registers lie
+within 0.206 ns of the mean clock arrival. Setup by corner and mode: func
++0.198 ns slow, +1.705 ns typical, +2.356 ns fast; shift +1.590 ns slow.
+
+The top's ECO stage now runs up to three rounds (``flow/iringa_dmc/eco.mk``),
+so that a ``make signoff`` at the current commit includes the step's round;
+such a run has not been made, and its rounds need not match R2's and T15's.
+
+.. image:: images/top_t15_routed.png
+   :width: 480
+
+T15's sign-off and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/iringa_dmc.toml -D results=.../t15`` with every check
+but the kit's DRC (``--only``, with the open-items file of the commit that
+records this run, which no longer lists the top's slack)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  lvs          11 of 11 items passed, 1258 s
+    PASS  levels       1 of 1 items passed
+    FAIL  record       17 of 20 items passed
+    SIGNOFF FAIL iringa_dmc (not signed off): 29 passed; failed: record;
+      not applicable: lock, frozen, rebuilt; not run: drc
+
+The record check failed on the figures that T15 moved: setup +0.198 ns and
+hold +0.021 ns against the release run's -0.394 and -0.164 ns in
+``runs/signoff.csv``, and 1,992 excepted endpoints against 1,994. They were
+then recorded (``--only slack,exceptions --record``). The kit's DRC was not
+run on T15: on the top it takes about 100 minutes, and T15 differs from
+R2's top by three buffers and the 14 nets routed again. T15 is therefore not
+signed off, and its figures are not those of a ``make signoff`` from a clean
+checkout.
+
+Flat timing (``make flat-timing`` with T15's database, both levels' netlists
+and sign-off's extraction at each corner)::
+
+         mode     corner  setup WNS  setup TNS  violators   hold WNS   hold TNS  violators
+         func       slow      0.176      0.000          0      0.021      0.000          0
+         func        typ      1.705      0.000          0      0.039      0.000          0
+         func       fast      2.356      0.000          0      0.025      0.000          0
+        shift       slow      1.590      0.000          0      0.021      0.000          0
+        shift        typ      4.360      0.000          0      0.039      0.000          0
+        shift       fast      5.865      0.000          0      0.025      0.000          0
+    Worst slack across the lane ports and inside the lanes, setup then hold
+         mode     corner  top to lane  lane to top  inside lane  top to lane  lane to top  inside lane
+         func       slow        0.966        1.503        0.176        0.710        0.309        0.113
+         func       fast        2.680        2.860        5.057        0.155        0.137        0.037
+    FLAT TIMING PASS
+
+Other figures of T15: standard-cell area 909,441 um2, workload power
+193.2 mW at typical, static IR drop 0.21%, wire length 4.80 m, mean clock
+arrival at the top's registers 3.372 ns at slow.

@@ -33,11 +33,15 @@ $(TOP_STAMPS)/eco.sha: top-eco-stamp-force $(TOP_STAMPS)/final.done
 # repairs antennas. Sign-off's extraction and timing of its result then decide
 # whether it is kept. The kept database gets the lane master's Metal5
 # obstructions back before its final stage.
+# Three rounds at most: in run R2 the second round left setup at -0.138 ns
+# behind a weak driver, which the step of commit 6bada28 mended in one more
+# round (run T15, +0.198 ns). A round that leaves nothing to repair ends
+# the rounds.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	@echo "top: ECO rounds"
 	$(PYTHON) flow/common/eco_rounds.py --toml signoff/iringa_dmc.toml --orfs "$(TOP_ECO_ROUND_ORFS)" \
 	  --base $(TOP_RESULTS) --results-root $(TOP_WORK)/results/ihp-sg13g2/iringa_dmc --final eco \
-	  --work $(TOP_ECO_WORK) --rounds 2 --setup-target 0.0 --hold-target 0.0 --jobs 8 \
+	  --work $(TOP_ECO_WORK) --rounds 3 --setup-target 0.0 --hold-target 0.0 --jobs 8 \
 	  --restore flow/common/restore_obstructions.tcl \
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/iringa_dmc/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
