@@ -151,6 +151,34 @@ under it, and sign-off fails a stale row; the rows are removed in the commit
 that records this run. The kit's DRC of R2's top had not finished when this record was
 written; the level, goals and record checks come after it.
 
+Own checks of R2
+~~~~~~~~~~~~~~~~
+
+``make`` ran the own checks on R2's final databases (the own-checks target),
+each after failing once on its bad input as it should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result, R2
+   * - Scan shift, latencies
+     - PASS (every chain of both levels), PASS
+   * - Idle power
+     - PASS: 10.4% of full load at typical, 10.3% at slow, estimates
+   * - Flat timing
+     - FAIL: func slow setup -0.138 ns (2 endpoints, the path above); every
+       other mode and corner meets setup, and hold is met everywhere
+       (+0.020 ns at slow, +0.023 ns at fast); lane boundary setup +0.966 and
+       +1.502 ns, hold +0.154 and +0.137 ns at fast, +0.037 ns inside the lanes
+   * - Utilization
+     - lane start 54.42% (target 54%), final 67.88%; top own region start
+       45.65% against 52% (FAIL, unchanged), final 56.30%
+   * - Partition budgets
+     - 11 of 16 rows over (lane outputs 5.080 ns against 4 ns, clk_en 1.321
+       ns against 1 ns, scan paths 1.349 and 0.824 ns over, input and
+       output hold -0.050 to -0.081 ns)
+
 T15: one more ECO round on R2's top
 -----------------------------------
 
