@@ -631,7 +631,11 @@ sign-off's wires still leave over a slew or capacitance limit once sizing is
 done (a driver with no larger size, or a load at the far end of a long wire)
 gets an ``sg13g2_buf_8`` halfway between its driver and its far loads: the
 slew repair, on placement estimates, did not see such nets, and run T14
-ended with 6 of them. The
+ended with 6 of them. On each path that still misses setup, a logic cell of
+the kit's largest size whose output slew is over 0.6 ns gets such a buffer a
+fifth of the way to its loads, since sizing cannot mend it (run R2 ended at
+-0.138 ns behind an ``sg13g2_nor3_2`` at 0.962 ns; run T15, +0.198 ns). The
+top runs up to three rounds. The
 sign-off command then extracts the round's result with the kit's rules and
 times it, and the round is kept only if no slack class is worse by more than
 5 ps and one of them gained. The next round's slew repair sees the previous
