@@ -414,3 +414,43 @@ routed result.
      - 0 router violations; DRC not run
      - 909,441
      - ``r2_clean.rst``
+   * - R3 lane
+     - 43c2a51, in R2's clone (lane stages R2's, same inputs)
+     - lane
+     - ``make signoff``: lane taken from R2 by content stamp, sign-off
+       again, SIGNOFF PASS (29 checks)
+     - +0.176
+     - 0.000
+     - +0.037
+     - 0
+     - 0 router violations; the kit's DRC clean
+     - 659,166
+     - ``r3_head.rst``
+   * - R3 top
+     - 43c2a51, in R2's clone (stages to the route R2's, same inputs)
+     - top
+     - ``make signoff``: three ECO rounds at most on R2's routed top, two
+       run (start -0.523 / -0.124 ns, 174 misses; round 1 -0.067 / -0.017
+       ns), final stage, SIGNOFF PASS (31 checks); own checks: flat timing,
+       scan, latencies, idle power pass, utilization start and partition
+       budgets fail
+     - +0.059
+     - 0.000
+     - +0.003
+     - 0
+     - 0 router violations; the kit's DRC clean (12,337 s)
+     - 908,855
+     - ``r3_head.rst``
+   * - R4
+     - 43c2a51
+     - both
+     - ``make signoff`` from an empty build: lane SIGNOFF PASS (29 checks);
+       lane and top ECO rounds equal to R3's, final netlists and DEF equal
+       to R3's; the top's sign-off not finished when recorded
+     - +0.059
+     - 0.000
+     - +0.003
+     - 0
+     - lane: the kit's DRC clean; top: not finished
+     - 908,855
+     - ``r3_head.rst``
