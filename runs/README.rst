@@ -454,3 +454,16 @@ routed result.
      - lane: the kit's DRC clean; top: not finished
      - 908,855
      - ``r3_head.rst``
+   * - B1
+     - 43c2a51 layout, lane windows of the next commit
+     - lane
+     - sign-off's timing checks of R3's final lane against port windows
+       taken from the top's share in R3's flat timing: every setup window
+       met, hold misses at fast on 6 inputs, 17 outputs and one removal
+     - +0.176
+     - 0.000
+     - -0.037
+     -
+     - not run
+     - 659,166
+     - ``b1_lane_budgets.rst``

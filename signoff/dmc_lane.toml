@@ -50,7 +50,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
-# Port budgets of the partition, derived in the lane constraints
+# Port budgets of the partition, derived in the lane constraints from the
+# top's share of each crossing path in run R3's flat timing
 # The top drives the clock pin from an sg13g2_buf_16 branch buffer; sign-off
 # takes a mid-size driver at most, so the model is an sg13g2_buf_8.
 [[timing.port]]
@@ -67,27 +68,27 @@ load_ff = 180.0
 [[timing.port]]
 name = ["ref_*"]
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [-0.12, 2.0]
 
 [[timing.port]]
 name = ["job_*", "rsd_*", "out_*", "tbl_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [-0.12, 4.0]
+output_ns = [-0.18, 5.5]
 
 [[timing.port]]
 name = ["clk_en"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 1.8]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
+input_pct = [-0.3, 30.0]
+output_pct = [-0.45, 30.0]
