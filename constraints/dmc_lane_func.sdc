@@ -38,10 +38,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 #                   reaches the gate about one lane insertion delay before
 #                   the top's and the lane's registers, so the lane's share
 #                   shrinks by that delay.
-#   scan_*, test_mode
+#   scan_in*, scan_out*
 #           70%     The top gives its own scan ports half the period and then
 #                   buffers the chain across the die without a register, so
 #                   its share reaches 66% in R3 (5.530 ns).
+#   scan_en, test_mode
+#           50%     The top's convention for scan controls in functional
+#                   mode. Sign-off holds both at 0 there, so no path from
+#                   them is timed; the flow leaves them free, and scan_en
+#                   ends in the clock gates' SCE check, whose early clock
+#                   leaves no room for a larger share.
 # Minimum delays: the top's data reach the lane's inputs up to 0.052 ns before
 # the mean clock arrival at the fast corner in R3, and its capturing registers
 # need the lane's outputs held up to 0.089 ns after it, so inputs take
@@ -52,9 +58,11 @@ set outside [at_mean_arrival core_clk]
 set near_inputs [get_ports {ref_*}]
 set band_inputs [get_ports -filter "direction == input" {job_* rsd_* out_* tbl_* rst_n}]
 set band_outputs [get_ports -filter "direction == output" {job_* rsd_* out_*}]
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set scan_controls [get_ports {scan_en test_mode}]
+set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 set scan_budget [expr {0.7 * $period}]
+set control_budget [expr {0.5 * $period}]
 
 set_input_delay {*}$outside -max 2.0 $near_inputs
 set_input_delay {*}$outside -min -0.12 $near_inputs
@@ -64,6 +72,8 @@ set_output_delay {*}$outside -max 5.5 $band_outputs
 set_output_delay {*}$outside -min -0.18 $band_outputs
 set_input_delay {*}$outside -max 1.8 [get_ports clk_en]
 set_input_delay {*}$outside -min 0.0 [get_ports clk_en]
+set_input_delay {*}$outside -max $control_budget $scan_controls
+set_input_delay {*}$outside -min 0.0 $scan_controls
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs

@@ -72,10 +72,14 @@ build of the top (``constraints/dmc_lane_func.sdc``,
      - 0, 1.0
      - 0, 1.8
      - 1.295
-   * - scan ports, functional mode
+   * - ``scan_in*`` and ``scan_out*``, functional mode
      - 0, 50%
      - 0, 70%
      - 66% and 60%
+   * - ``scan_en`` and ``test_mode``, functional mode
+     - 0, 50%
+     - 0, 50%
+     - no path (held at 0)
    * - every port, shift
      - 0, 25%
      - -0.3% and -0.45%, 30%
@@ -116,6 +120,24 @@ is met with the lane's own +0.176 ns unchanged, so the larger output window
 costs the lane nothing. The hold misses need a few delay cells on
 ``tbl_addr`` inputs and on ``out_data`` outputs, which the lane's hold repair
 gives once the flow reads the new windows.
+
+The first build with these windows (R5, started at 7073eb4) gave
+``scan_en`` and ``test_mode`` 70% too. The flow leaves them free in
+functional mode, and ``scan_en`` reaches the scan enable of every scan
+flip-flop and the SCE pin of the lane's root clock gate, whose clock
+arrives about 2 ns before the mean. The flow's repair after the tree ended
+with 4,648 endpoints missing, the worst -1.933 ns at the root gate's SCE,
+against one endpoint at -0.314 ns with half the period in R4:
+
+::
+
+  R4  final |  1 |   27 |  8 | 0 | 0 | +0.0% | -0.314 | -35.1 |    -0.3 |    1 | root_gate/gate_cell/SCE
+  R5  final |  0 |  201 | 31 | 0 | 0 | +0.2% | -1.933 | -38.1 | -1611.7 | 4648 | root_gate/gate_cell/SCE
+
+The run was stopped. The two controls keep half the period: sign-off holds
+both at 0 in functional mode, so no path from them is timed there, and the
+top's share on them was never measured. R5 was started again at the next
+commit.
 
 Since the constraints are inputs of every lane stage from synthesis on, the
 lane is built and closed again with them, and the top after it on the new

@@ -82,10 +82,15 @@ modes = ["func"]
 input_ns = [0.0, 1.8]
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 70.0]
 output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["*"]
