@@ -176,7 +176,12 @@ non-common clock path. Its worst path is the same one as sign-off's, but at
 few picoseconds slower in that session (``clk_pad_common_4`` 0.241 against
 0.236 ns): the launch clock arrives 0.039 ns later, the data path takes 0.110
 ns longer (arrival at the gate enable 10.719 against 10.570 ns), and the
-required time is within 0.01 ns of sign-off's. The cause was not found. The report is only
+required time is within 0.01 ns of sign-off's. The cause, found after the run: the
+session read the kit's standard-cell Liberty, where sign-off and flat timing
+read the flow platform's older revision, whose cells lack the kit's
+capacitance ranges. The same session on R3's database with the platform's
+files gives +0.0595 ns on that path (``scripts/clock_tree/clock_tree.tcl``,
+next commit). The report is only
 reported and judges insertion and reach, not slack; sign-off's timing is the
 one that decides, and flat timing, with OpenSTA on the netlists, agrees
 with it.

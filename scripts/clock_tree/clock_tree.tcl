@@ -44,12 +44,22 @@ switch $corner {
 }
 
 # Read the corner's Liberty
+# Sign-off and the flow read the standard cells and the single-port SRAMs
+# from the flow's platform, whose cell library is an older revision than the
+# kit's: the kit's adds capacitance ranges, which made every loaded cell a
+# few picoseconds slower and the top's worst setup path of run R3 0.139 ns
+# worse here than in sign-off and flat timing. The same files are read here.
 # The top reads each lane through the lane's timing view of the corner, as
 # sign-off does.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set liberty [list $kit/sg13g2_stdcell/lib/$cell_view.lib]
+set liberty [list $platform/$cell_view.lib]
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  lappend liberty $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
+  set file $platform/${macro}_$sram_view.lib
+  if {![file exists $file]} {
+    set file $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
+  }
+  lappend liberty $file
 }
 if {$lane_views ne "none"} {
   lappend liberty $lane_views/dmc_lane_$corner.lib
