@@ -208,7 +208,9 @@ R4's lane sign-off gives ``SIGNOFF PASS dmc_lane: 29 passed``, so the
 lane is signed off from an empty build. The final netlists of both levels
 and their final DEF are byte for byte those of R3 (sha256 equal). The GDS
 files have the same length and differ in 2,128 (lane) and 2,520 (top)
-bytes; they were not compared by an XOR of their shapes, and the dates that
-GDS structure records carry are the likely cause. R4's own sign-off of the
+bytes. KLayout's ``strmcmp`` finds R3's and R4's final GDS of each level
+equal (exit status 0, no difference listed), and it does list differences
+and exit with 1 on two different lane layouts, so the bytes that differ are
+the dates that GDS records carry. R4's own sign-off of the
 top, whose kit DRC takes about three and a half hours, had not finished when
 this record was written; its verdict is not claimed here.
