@@ -444,14 +444,15 @@ routed result.
    * - R4
      - 43c2a51
      - both
-     - ``make signoff`` from an empty build: lane SIGNOFF PASS (29 checks);
-       lane and top ECO rounds equal to R3's, final netlists and DEF equal
-       to R3's; the top's sign-off not finished when recorded
+     - ``make signoff`` from an empty build, stopped once by the end of a
+       session and resumed: lane SIGNOFF PASS (29 checks), top SIGNOFF PASS
+       (31 checks); layouts equal to R3's; utilization and partition
+       budgets fail as in R3
      - +0.059
      - 0.000
      - +0.003
      - 0
-     - lane: the kit's DRC clean; top: not finished
+     - both levels clean (top: 11,489 s)
      - 908,855
      - ``r3_head.rst``
    * - B1

@@ -211,6 +211,26 @@ files have the same length and differ in 2,128 (lane) and 2,520 (top)
 bytes. KLayout's ``strmcmp`` finds R3's and R4's final GDS of each level
 equal (exit status 0, no difference listed), and it does list differences
 and exit with 1 on two different lane layouts, so the bytes that differ are
-the dates that GDS records carry. R4's own sign-off of the
-top, whose kit DRC takes about three and a half hours, had not finished when
-this record was written; its verdict is not claimed here.
+the dates that GDS records carry. The session that ran R4 ended during the top's sign-off, which stopped it
+with the own power check. The same ``make -j2 -k signoff`` was started
+again in the same clone and build the next day (signoff 1.6d). The content
+stamps kept every built stage; the make ran the lane's sign-off again (a
+target that always runs), the top's sign-off and the own checks:
+
+::
+
+  SIGNOFF PASS dmc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS  lvs          11 of 11 items passed, 1509 s
+  PASS  drc          3 of 3 items passed, 11489 s
+  PASS  record       21 of 21 items passed, 0 s
+  figures: ... synth_cells=27149 die_area_um2=9.5311e+06 core_area_um2=9.342e+06 cell_area_um2=9.0885e+05
+    wire_length_um=4.7974e+06 power_mw=193.17 period_ns=8.333 setup_slack_ns=0.059497 hold_slack_ns=0.003483
+  SIGNOFF PASS iringa_dmc: 31 passed; not applicable: lock, frozen, rebuilt
+
+So both levels pass sign-off from an empty build at 43c2a51, in one make
+that was stopped once and resumed. The own checks give R3's verdicts: flat
+timing passes at every corner in both modes (setup +0.059 ns, hold
++0.003 ns), scan (2 of 2 and 12 of 12 chains), the latencies and idle power
+(10.4% at typical, an estimate) pass, the clock tree report passes, and
+utilization (the top's start, 45.65%) and the partition budgets (11 rows)
+fail, so the make ends with errors.
