@@ -468,3 +468,18 @@ routed result.
      - not run
      - 659,166
      - ``b1_lane_budgets.rst``
+   * - R5
+     - d565f44, d71d602
+     - both
+     - ``make signoff`` from an empty build with the lane's port budgets
+       taken from the top: lane SIGNOFF PASS (29 checks, after the
+       record's slack figures were renewed); top routed with no overflow
+       and 0 violations, ECO rounds from -0.512 / -0.046 ns; top sign-off
+       not finished when recorded
+     - lane +0.092
+     - 0.000
+     - lane +0.030
+     - 0
+     - lane clean
+     - lane 656,753
+     - ``r5_budgets.rst``
