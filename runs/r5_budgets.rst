@@ -75,3 +75,11 @@ routed top::
     eco: start {'setup': -0.512042, 'hold': -0.045572, 'over': 210}
 
 against -0.523 ns, -0.124 ns and 174 pins in R3 and R4.
+
+Its first round (edits, repair, the changed nets routed again, extraction
+and timing) was kept::
+
+    eco: round 1 {'setup': -0.011584, 'hold': 0.009748, 'over': 6} slack kept
+
+against -0.067 ns, -0.017 ns and 8 pins after R3's first round. The second
+round was running when this record was written.
