@@ -82,4 +82,48 @@ and timing) was kept::
     eco: round 1 {'setup': -0.011584, 'hold': 0.009748, 'over': 6} slack kept
 
 against -0.067 ns, -0.017 ns and 8 pins after R3's first round. The second
-round was running when this record was written.
+round met every figure, and a third was not needed::
+
+    eco: round 2 {'setup': 0.084608, 'hold': 0.013614, 'over': 0} slack kept
+    eco: round 2 leaves nothing to repair
+
+So R5's top ends its ECO rounds at setup +0.085 ns and hold +0.014 ns on
+sign-off's extraction, against +0.059 ns and +0.003 ns in R3 and R4. The
+top's sign-off (about three and a half hours with the kit's DRC) was
+running when this record was written, and its verdict is not claimed here.
+
+Flat timing and budgets on R5's final databases
+-----------------------------------------------
+
+``make flat-timing partition-budgets`` on R5's final netlists, with the top
+extracted by sign-off, in folders of their own while the top's sign-off ran
+(the make's own checks had not yet reached them):
+
+::
+
+       mode     corner  setup WNS  setup TNS  violators   hold WNS   hold TNS  violators
+       func       slow     -0.041     -0.215          7      0.014      0.000          0
+       func        typ      1.749      0.000          0      0.039      0.000          0
+       func       fast      2.441      0.000          0      0.029      0.000          0
+      shift       slow      1.949      0.000          0      0.014      0.000          0
+      shift        typ      4.537      0.000          0      0.039      0.000          0
+      shift       fast      5.961      0.000          0      0.029      0.000          0
+  FLAT TIMING FAIL
+
+  job_*, rsd_*, out_*, tbl_*, rst_n  func input setup budget 4.000 measured 4.825 margin -0.825 u_lane0/rst_n
+  PARTITION BUDGETS EXCEEDED in 1 rows
+
+Fifteen of the sixteen budget rows now hold (outputs 5.137 ns against 5.5,
+output hold +0.088 ns, input hold -0.031 and -0.052 ns against -0.12). The
+one row over, and the seven flat setup misses, are the same path: the
+core reset from ``u_core_reset_sync`` into lane 0's ``rst_n``, which ends
+at a queue register inside the lane at -0.041 ns. On the top's side it
+runs through two delay cells that hold repair put into the reset
+synchroniser's output logic (``hold29303`` 0.751 ns and ``hold29304``
+0.643 ns) and six buffers across the die, 4.825 ns from the mean clock
+arrival; inside the lane a delay cell that the lane's hold repair put
+behind ``rst_n`` for the -0.12 ns minimum (``hold18980``, 0.644 ns)
+follows. The top's own timing of the same database, through the lane's
+views, meets setup by +0.085 ns, so the lane's view of ``rst_n`` is at least
+0.126 ns more lenient than the lane's netlist. Both causes, the top's hold
+cells on the reset path and the view's ``rst_n`` arc, are open.
