@@ -25,13 +25,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 #                   The lane carries the beat some 500 um north to the bank
 #                   write registers in the channel between the banks, so it
 #                   keeps 6.1 ns.
-#   job_*, rsd_*, out_*, tbl_*, rst_n
+#   job_*, rsd_*, out_*, tbl_*
 #           4.0 ns  Inputs: registers in the top's band, across the spine from
 #                   the lane's south edge (3.355 ns in R3); the lane decodes
 #                   or buffers the beat behind its port.
 #           5.5 ns  Outputs: out_valid and out_last feed about 4.7 ns of the
 #                   collector's and the dispatcher's slot-count logic in the
 #                   top (5.062 ns in R3), so the lane keeps 2.58 ns.
+#   rst_n   5.0 ns  The core reset leaves the top's synchronizer in the
+#                   spine and is buffered to all four lanes (4.825 ns at
+#                   u_lane0 in R5, with the top's hold delay for its own
+#                   removal checks); the lane buffers it to every register.
 #   clk_en  1.8 ns  A top flip-flop at the lane's port group drives the root
 #                   clock gate beside it (1.295 ns in R3, 1.477 ns in R1). The
 #                   enable ends in the gate's clock-gating check, whose clock
@@ -51,12 +55,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Minimum delays: the top's data reach the lane's inputs up to 0.052 ns before
 # the mean clock arrival at the fast corner in R3, and its capturing registers
 # need the lane's outputs held up to 0.089 ns after it, so inputs take
-# -0.12 ns and outputs -0.18 ns, about 0.07 and 0.09 ns beyond R3.
+# -0.12 ns and outputs -0.18 ns, about 0.07 and 0.09 ns beyond R3. rst_n
+# comes from a register that the top clocks with its own, padded to the
+# lanes' insertion, and reaches the lanes 1.30 ns after the mean clock
+# arrival at the earliest (R5, fast corner), or about 0.81 ns without the top's
+# two hold delay cells (0.49 ns at fast); it takes 0.5 ns. At -0.12 ns the lane
+# put a 0.64 ns delay cell behind rst_n (R5), which the top's reset paths then
+# carried at the slow corner.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set near_inputs [get_ports {ref_*}]
-set band_inputs [get_ports -filter "direction == input" {job_* rsd_* out_* tbl_* rst_n}]
+set band_inputs [get_ports -filter "direction == input" {job_* rsd_* out_* tbl_*}]
 set band_outputs [get_ports -filter "direction == output" {job_* rsd_* out_*}]
 set scan_controls [get_ports {scan_en test_mode}]
 set scan_inputs [get_ports {scan_in*}]
@@ -68,6 +78,8 @@ set_input_delay {*}$outside -max 2.0 $near_inputs
 set_input_delay {*}$outside -min -0.12 $near_inputs
 set_input_delay {*}$outside -max 4.0 $band_inputs
 set_input_delay {*}$outside -min -0.12 $band_inputs
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.5 [get_ports rst_n]
 set_output_delay {*}$outside -max 5.5 $band_outputs
 set_output_delay {*}$outside -min -0.18 $band_outputs
 set_input_delay {*}$outside -max 1.8 [get_ports clk_en]

@@ -71,10 +71,19 @@ modes = ["func"]
 input_ns = [-0.12, 2.0]
 
 [[timing.port]]
-name = ["job_*", "rsd_*", "out_*", "tbl_*", "rst_n"]
+name = ["job_*", "rsd_*", "out_*", "tbl_*"]
 modes = ["func"]
 input_ns = [-0.12, 4.0]
 output_ns = [-0.18, 5.5]
+
+# The core reset comes from the top's synchronizer across the spine to all
+# four lanes (4.825 ns at u_lane0 in run R5), and no earlier than 1.30 ns
+# after the mean clock arrival at the fast corner (about 0.81 ns without the
+# top's hold delay cells).
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.5, 5.0]
 
 [[timing.port]]
 name = ["clk_en"]
@@ -93,7 +102,15 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["*"]
+name = ["ref_*", "job_*", "rsd_*", "out_*", "tbl_*", "clk_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [-0.3, 30.0]
 output_pct = [-0.45, 30.0]
+
+# In shift the top bypasses its reset synchronizer and core_rst_n stays at
+# rest, so no path from the top reaches rst_n; its minimum stays the
+# functional one.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.5, 12.0]

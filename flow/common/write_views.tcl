@@ -55,6 +55,30 @@ file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
   $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 puts "Views: wrote $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib"
+
+# Fold the block's derates into its input checks
+# write_timing_model leaves set_timing_derate out: run R5's lane gave rst_n
+# a setup value of 0.843 ns at the slow corner with the 5% derates and
+# without, while its derated path asks for 1.073 ns (2.697 ns of data and
+# 0.310 ns of recovery less 1.934 ns of clock). The level above derates the
+# model's delay arcs (clock to output) itself, but not its check values, so
+# the top met the core reset into lane 0 by +0.085 ns through the views and
+# missed it by 0.041 ns in flat timing. Each input's worst setup and hold
+# slack is therefore taken from the clock's ideal edge (no derate on the
+# launch), once with the block's derates and once without, and the
+# difference is added to that pin's setup and hold values in the model.
+source [file join [file dirname [info script]] view_derates.tcl]
+set view_lib $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+set view_inputs [all_inputs -no_clocks]
+set derated [view_input_slacks $view_inputs]
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set plain [view_input_slacks $view_inputs]
+set deltas [view_derate_deltas $derated $plain]
+fold_view_derates $view_lib $deltas \
+  $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.derates
 if {$view_corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
   # Abstract with the block's own shapes

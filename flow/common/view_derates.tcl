@@ -1,0 +1,147 @@
+# Derates folded into a timing model's input checks
+# Sourced by write_views.tcl once the model is written. Every input is
+# launched at the clock's ideal edge with no delay, so that only the block's
+# own paths (data from the pin, clock to the capturing register) carry the
+# derates, as they do in flat timing.
+
+# Worst setup (max) and hold (min) slack from each input to a register, a
+# clock gate or a memory pin inside the block, by capturing clock; paths to
+# the block's own outputs are left out, since the model gives those as delay
+# arcs, and so are path ends without a capturing clock. Each input is
+# launched from every clock, and a clock's name is that
+# of its port, which the model's related_pin gives.
+proc view_input_slacks {ports} {
+  unset_input_delay $ports
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock -add_delay $ports
+  }
+  set slacks [dict create]
+  foreach port $ports {
+    set name [get_full_name $port]
+    foreach min_max {max min} {
+      foreach path_end [find_timing_paths -from $port -path_delay $min_max \
+                          -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+        if {[[get_property $path_end endpoint] is_top_level_port]} {
+          continue
+        }
+        # A path end without a capturing clock (a set_max_delay between the
+        # clock domains) gives the model no check.
+        set clock [get_property $path_end endpoint_clock]
+        if {$clock eq "NULL" || $clock eq ""} {
+          continue
+        }
+        set clock [get_full_name $clock]
+        set slack [get_property $path_end slack]
+        if {![dict exists $slacks $name $clock $min_max] || $slack < [dict get $slacks $name $clock $min_max]} {
+          dict set slacks $name $clock $min_max $slack
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+# What each input's checks lose to the derates: the setup and hold values
+# grow by the slack lost.
+proc view_derate_deltas {derated plain} {
+  set deltas [dict create]
+  foreach {one other} [list $derated $plain $plain $derated] {
+    dict for {name clocks} $one {
+      dict for {clock figures} $clocks {
+        dict for {min_max slack} $figures {
+          if {![dict exists $other $name $clock $min_max]} {
+            error "Views: $name has a $min_max path to $clock with the derates or without them, not both"
+          }
+        }
+      }
+    }
+  }
+  dict for {name clocks} $derated {
+    dict for {clock figures} $clocks {
+      dict for {min_max with} $figures {
+        set check [expr {$min_max eq "max" ? "setup" : "hold"}]
+        set delta [expr {[dict get $plain $name $clock $min_max] - $with}]
+        if {$delta < -0.001} {
+          error [format "Views: %s %s slack to %s is %.4f ns better with the derates than without" \
+                   $name $check $clock [expr {-$delta}]]
+        }
+        dict set deltas $name $clock $check [expr {max(0.0, $delta)}]
+      }
+    }
+  }
+  return $deltas
+}
+
+# Add the deltas to the model's check values, in place, and list them
+proc fold_view_derates {lib deltas listing} {
+  set in [open $lib]
+  set lines [split [read $in] "\n"]
+  close $in
+  set pin ""
+  set check ""
+  set related ""
+  set in_values 0
+  set changed [dict create]
+  set out_lines {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+      set pin $name
+      set check ""
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set check ""
+      set related ""
+    } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+      set related $name
+    } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+      if {[regexp {^(setup|recovery)_} $type]} {
+        set check setup
+      } elseif {[regexp {^(hold|removal)_} $type]} {
+        set check hold
+      } else {
+        set check ""
+      }
+    }
+    if {$check ne "" && ($in_values || [regexp {values\s*\(} $line])} {
+      if {![dict exists $deltas $pin $related $check]} {
+        error "Views: $lib has a $check value at $pin against $related, and no such path from it was timed"
+      }
+      set delta [dict get $deltas $pin $related $check]
+      set new ""
+      set rest $line
+      while {[regexp -indices {[-+]?[0-9]*\.?[0-9]+([eE][-+]?[0-9]+)?} $rest range]} {
+        lassign $range first last
+        set number [string range $rest $first $last]
+        append new [string range $rest 0 [expr {$first - 1}]]
+        append new [format %.5f [expr {$number + $delta}]]
+        set rest [string range $rest [expr {$last + 1}] end]
+      }
+      append new $rest
+      set line $new
+      dict set changed "$pin $related" $check $delta
+      set in_values [expr {![regexp {\)\s*;} $line]}]
+    }
+    lappend out_lines $line
+  }
+  if {[dict size $changed] == 0} {
+    error "Views: no check value in $lib"
+  }
+  set out [open $lib w]
+  puts -nonewline $out [join $out_lines "\n"]
+  close $out
+
+  set out [open $listing w]
+  puts $out "# Generated by write_views.tcl: derates folded into the input checks (ns)"
+  puts $out "# pin clock setup hold"
+  set worst_setup 0.0
+  set worst_hold 0.0
+  foreach pin [lsort -dictionary [dict keys $changed]] {
+    set setup [expr {[dict exists $changed $pin setup] ? [dict get $changed $pin setup] : 0.0}]
+    set hold [expr {[dict exists $changed $pin hold] ? [dict get $changed $pin hold] : 0.0}]
+    puts $out [format "%s %.4f %.4f" $pin $setup $hold]
+    set worst_setup [expr {max($worst_setup, $setup)}]
+    set worst_hold [expr {max($worst_hold, $hold)}]
+  }
+  close $out
+  puts [format "Views: derates folded into %d checks by pin and clock, setup up to +%.3f ns, hold up to +%.3f ns; listed in %s" \
+          [dict size $changed] $worst_setup $worst_hold $listing]
+}
