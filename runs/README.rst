@@ -483,3 +483,18 @@ routed result.
      - lane clean
      - lane 656,753
      - ``r5_budgets.rst``
+   * - V1
+     - R5's layouts; c56f64b
+     - both
+     - the lane's views written again on R5's final lane: the 5% derates
+       were missing from every input check (``rst_n`` setup 0.843 ns
+       against 1.073 ns derated); with them folded in, the top's sign-off
+       timing on R5 reads +0.005 ns at ``u_lane0/rst_n`` (+0.235 ns
+       before; flat -0.041 ns)
+     - top +0.005
+     -
+     - top +0.014
+     -
+     - not run
+     -
+     - ``v1_view_derates.rst``
