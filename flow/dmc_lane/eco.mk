@@ -24,9 +24,9 @@ $(LANE_ECO)/stamps/eco.sha: lane-eco-stamp-force $(LANE_STAMPS)/final.done
 # ECO rounds on the routed lane, then the final database and GDS
 # Each round reads sign-off's parasitics of the database that it starts
 # from, mends slow clock nets, upsizes the drivers of nets over a slew or
-# capacitance limit, repairs setup by sizing alone and then hold
-# (eco_edits.tcl), buffers the load pins whose driver has no larger size,
-# buffers what sizing left over a limit, routes the changed
+# capacitance limit, buffers the load pins whose driver has no larger size,
+# repairs setup by sizing alone and then hold (eco_edits.tcl), buffers what
+# sizing left over a limit, routes the changed
 # nets and repairs antennas; sign-off's extraction and timing of its result
 # then decide whether it is kept. A rebuilt lane's first round with the
 # stock repair lost 0.52 ns of setup to wire buffers timed without wires.
