@@ -10,10 +10,10 @@ dmc_lane,core_area_um2,1.48768e+06
 dmc_lane,die_area_um2,1.53042e+06
 dmc_lane,excepted_endpoints,0
 dmc_lane,exceptions,4
-dmc_lane,hold_slack_ns,0.029762
+dmc_lane,hold_slack_ns,0.039954
 dmc_lane,period_ns,8.333
 dmc_lane,power_mw,41.6938
-dmc_lane,setup_slack_ns,0.092182
+dmc_lane,setup_slack_ns,0.353054
 dmc_lane,synth_cells,30648
 dmc_lane,timed_endpoints,20852
 dmc_lane,wire_length_um,2.07318e+06

@@ -1,0 +1,80 @@
+R6: ``make signoff`` with derated views and the lane's own reset budget
+======================================================================
+
+Run R6 is ``make -j2 -k signoff`` on a clean clone of c56f64b with an empty
+``build/``: the block views carry the derates in their input checks, and
+``rst_n`` has its own lane budget, 0.5 to 5.0 ns (run V1,
+``v1_view_derates.rst``). The flow and its thread counts are otherwise
+those of R5.
+
+Lane
+----
+
+The lane went from synthesis to its final database and GDS in 42 minutes
+(15:42 to 16:24), and its ECO stage took 78 minutes. Its
+``rst_n`` now drives the port buffer ``input5159`` directly; R5's lane had
+the 0.644 ns delay cell ``hold18980`` there. The ECO stage measured the
+routed lane with sign-off's extraction and ran its three rounds::
+
+    eco: start {'setup': 0.330099, 'hold': 0.040023, 'over': 6}
+    eco: round 1 {'setup': 0.34618, 'hold': 0.039976, 'over': 8} slack kept
+    eco: round 2 {'setup': 0.353099, 'hold': 0.039954, 'over': 2} slack kept
+    eco: round 3 {'setup': 0.353054, 'hold': 0.039954, 'over': 2} slack kept
+
+Setup +0.353 ns (R5: +0.092 ns) and hold +0.040 ns, but two items stay
+over, one pin in both modes::
+
+    slew/func/slow_1p08V_125C 1 pins over; worst banks/bank[1].macro/macro/A_DIN[47] 0.6584 ns (at most 0.5952)
+
+The pin is a memory data input driven by a hold delay cell
+(``banks/bank[1].macro/hold17748``, ``sg13g2_dlygate4sd3_1``) about 400 um
+away. The rounds' sizing pass found it and upsized nothing, since the delay
+cell has no larger size, and the slew repair that follows, on placement
+estimates, saw no violation. Recovery at ``rst_n`` is +0.622 ns against the
+new 5.0 ns budget (R5: +0.699 ns against 4.0 ns with the delay cell).
+
+The lane's views, written one corner a session with the fold::
+
+    Views: derates folded into 310 checks by pin and clock, setup up to +0.259 ns, hold up to +0.239 ns   (slow)
+    Views: derates folded into 310 checks by pin and clock, setup up to +0.159 ns, hold up to +0.152 ns   (typ)
+    Views: derates folded into 310 checks by pin and clock, setup up to +0.106 ns, hold up to +0.104 ns   (fast)
+
+``rst_n``'s setup value at slow is 0.183 ns (1.073 ns for R5's lane with
+the fold), so the top's reset paths into the lanes gain about 0.89 ns.
+
+The fix, tried on R6's lane
+---------------------------
+
+The ECO rounds now buffer each load pin over a limit whose driver has no
+larger size (0ed3979): an ``sg13g2_buf_4`` beside the pin then drives only
+the pin. One round of the new edits, started from R6's kept round in a
+folder of its own::
+
+    eco: banks/bank[1].macro/macro/A_DIN[47] buffered, its driver has no larger size
+    eco: 1 load pins buffered where sizing could not mend their driver
+    eco: start {'setup': 0.353054, 'hold': 0.039954, 'over': 2}
+    eco: round 1 {'setup': 0.353054, 'hold': 0.039951, 'over': 0} slack kept
+
+    slew/func/slow_1p08V_125C 0 pins over; worst banks/bank[0].macro/macro/A_DIN[6] 0.5853 ns (at most 0.5952)
+
+R6 itself keeps its lane as built, since the top is placed against that
+lane's views; the next run builds both levels with the fix.
+
+The lane's sign-off
+-------------------
+
+The lane's sign-off in R6 (``make``'s ``lane-signoff``, kit DRC in
+3,093 s) fails two checks; the other 27 pass::
+
+    FAIL  electrical   17 of 19 items passed
+    FAIL  record       19 of 20 items passed
+            fail setup_slack_ns: 0.35305, recorded as 0.092182 (within 0.167)
+    SIGNOFF FAIL dmc_lane (not signed off): 27 passed; failed: electrical, record
+
+The electrical miss is the memory data pin above, which 0ed3979 mends.
+The record's slack figures were those of R5's lane, which kept a delay cell
+behind ``rst_n`` and had less setup slack. ``signoff run
+signoff/dmc_lane.toml --only parasitics,slack --record`` on R6's final lane
+renewed them (setup +0.353054 ns, hold +0.039954 ns); the fix of 0ed3979
+leaves both unchanged on R6's lane, so the next lane's record check is
+made against the figures that its layout should repeat.
