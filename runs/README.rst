@@ -498,3 +498,18 @@ routed result.
      - not run
      -
      - ``v1_view_derates.rst``
+   * - R6
+     - c56f64b
+     - both
+     - ``make signoff`` from an empty build with the derated views and
+       ``rst_n``'s own lane budget: lane SIGNOFF FAIL on one memory pin's
+       slew (0.658 against 0.5952 ns, behind a delay cell; mended in
+       0ed3979) and on the record against R5's slack, with the other 27
+       checks passing; top: see record
+     - lane +0.353
+     - 0.000
+     - lane +0.040
+     - 0
+     - lane clean (3,093 s)
+     - lane 658,671
+     - ``r6_derates.rst``
