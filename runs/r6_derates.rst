@@ -78,3 +78,23 @@ signoff/dmc_lane.toml --only parasitics,slack --record`` on R6's final lane
 renewed them (setup +0.353054 ns, hold +0.039954 ns); the fix of 0ed3979
 leaves both unchanged on R6's lane, so the next lane's record check is
 made against the figures that its layout should repeat.
+
+Top
+---
+
+The top was built from synthesis against R6's lane views (17:45 to 20:28,
+with run R7's lane running beside it from 18:57). The global route after
+repair ended with no overflow on any layer, and its hold repair inserted
+7 delay cells (R5: 370); one delay cell remains behind the reset
+synchronizer (R5: two). Detailed routing ended with 0 violations after its
+antenna rounds. The ECO stage measured the routed top with sign-off's
+extraction::
+
+    eco: start {'setup': -0.699814, 'hold': -0.051476, 'over': 174}
+
+against -0.512 ns, -0.046 ns and 210 pins in R5. The worst setup paths run
+from ``u_dispatcher/u_generator/item_beat[21]`` to the clock gates' enables
+in the scheduler's job buffers (``g_job_buffer[1].u_term_queue/_125_/GATE``
+-0.700 ns), the class that R5's rounds closed. The core reset into the
+lanes now meets setup by +2.453 ns at worst (``u_lane2/rst_n``; R5 +0.005 ns
+with the folded views). The rounds were running when this was written.
