@@ -505,7 +505,8 @@ routed result.
        ``rst_n``'s own lane budget: lane SIGNOFF FAIL on one memory pin's
        slew (0.658 against 0.5952 ns, behind a delay cell; mended in
        0ed3979) and on the record against R5's slack, with the other 27
-       checks passing; top: see record
+       checks passing; top routed with no overflow and 0 violations, ECO
+       rounds from -0.700 / -0.051 ns
      - lane +0.353
      - 0.000
      - lane +0.040
