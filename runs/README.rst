@@ -514,3 +514,16 @@ routed result.
      - lane clean (3,093 s)
      - lane 658,671
      - ``r6_derates.rst``
+   * - R7
+     - 971c59c
+     - both
+     - ``make signoff`` from an empty build with every change so far: the
+       lane's ECO rounds end with nothing over (the memory pin buffered);
+       lane sign-off and the top still to come
+     - lane +0.353
+     -
+     - lane +0.040
+     -
+     - not yet
+     -
+     - ``r6_derates.rst``

@@ -98,3 +98,18 @@ in the scheduler's job buffers (``g_job_buffer[1].u_term_queue/_125_/GATE``
 -0.700 ns), the class that R5's rounds closed. The core reset into the
 lanes now meets setup by +2.453 ns at worst (``u_lane2/rst_n``; R5 +0.005 ns
 with the folded views). The rounds were running when this was written.
+
+R7: the same make at 971c59c
+-----------------------------
+
+Run R7 is ``make -j2 -k signoff`` on a clean clone of 971c59c with an empty
+``build/``, started at a lower priority beside R6's top. Its lane repeats
+R6's lane to the ECO stage's first measurement, and the rounds with the
+load buffers end with nothing over::
+
+    eco: start {'setup': 0.330099, 'hold': 0.040023, 'over': 6}
+    eco: round 1 {'setup': 0.346169, 'hold': 0.03997, 'over': 6} slack kept
+    eco: round 2 {'setup': 0.353062, 'hold': 0.039952, 'over': 0} slack kept
+    eco: round 2 leaves nothing to repair
+
+R7's lane views, sign-off and top were still to come when this was written.
