@@ -97,7 +97,12 @@ from ``u_dispatcher/u_generator/item_beat[21]`` to the clock gates' enables
 in the scheduler's job buffers (``g_job_buffer[1].u_term_queue/_125_/GATE``
 -0.700 ns), the class that R5's rounds closed. The core reset into the
 lanes now meets setup by +2.453 ns at worst (``u_lane2/rst_n``; R5 +0.005 ns
-with the folded views). The rounds were running when this was written.
+with the folded views). The first round was kept::
+
+    eco: round 1 {'setup': -0.40018, 'hold': 0.039656, 'over': 18} slack kept
+
+against -0.012 ns, +0.010 ns and 6 pins after R5's first round. The later
+rounds were running when this was written.
 
 R7: the same make at 971c59c
 -----------------------------
