@@ -518,12 +518,12 @@ routed result.
      - 971c59c
      - both
      - ``make signoff`` from an empty build with every change so far: the
-       lane's ECO rounds end with nothing over (the memory pin buffered);
-       lane sign-off and the top still to come
+       lane's ECO rounds end with nothing over (the memory pin buffered),
+       lane SIGNOFF PASS (29 checks); the top still to come
      - lane +0.353
      -
      - lane +0.040
      -
-     - not yet
+     - lane clean (3,507 s)
      -
      - ``r6_derates.rst``

@@ -117,4 +117,11 @@ load buffers end with nothing over::
     eco: round 2 {'setup': 0.353062, 'hold': 0.039952, 'over': 0} slack kept
     eco: round 2 leaves nothing to repair
 
-R7's lane views, sign-off and top were still to come when this was written.
+The lane's sign-off in R7 (kit DRC in 3,507 s) passes every check::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed, 3507 s
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS dmc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+R7's top was still to come when this was written.
