@@ -5,9 +5,13 @@
 # overflowed, most of them on horizontal layers along the spine's edges,
 # where the lanes' pin rows meet the spine's logic. The top's cells are less
 # dense than a lane's, so it keeps less of each layer in hand than the
-# common setting.
+# common setting. Metal3 keeps a quarter in hand: at 0.30, the global
+# route after the hold repair of run R7 (476 hold buffers) ended with five
+# gcells over by one track each, all horizontal, in the middle of the spine
+# between the south lanes and the residual buffer's memories (y 921 to
+# 1001 um). At 0.25 the same database routed with no overflow (run R8).
 set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 
