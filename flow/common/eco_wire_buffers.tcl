@@ -139,34 +139,51 @@ proc eco_buffer_extracted_violators {} {
 # ECO_WIRE_BUFFER a fifth of the way from the driver to its loads' centre,
 # which then drives every load: the weak driver sees a short wire and the
 # buffer the long one.
-proc eco_buffer_weak_path_drivers {} {
+#
+# The paths are taken twice: at the round's start, when the timer holds
+# sign-off's parasitics unchanged and agrees with sign-off, and again after
+# the sizing. The second look alone missed them in run R6: its setup repair
+# reported -0.672 ns mended to +0.054 ns in the first round and -0.400 ns to
+# +0.138 ns in the second, while sign-off's extraction of the routed result
+# read -0.400 ns and -0.127 ns, so no path missed setup when this step
+# looked, and the same sg13g2_nor3_2 (g_job_buffer[1].u_beat_queue/_1931_,
+# 88.7 fF at 0.886 ns of slew) stayed unbuffered through both rounds.
+# eco_path_outputs_over (the top's eco_edits.tcl) lists the output pins over
+# the slew on the failing paths; this keeps those of logic cells without a
+# larger size, by net.
+proc eco_weak_path_nets {pins} {
+  set nets [dict create]
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} continue
+    set cell_master [get_property $cell ref_name]
+    # Buffers and clock gates are no weak drivers
+    if {![string match sg13g2_* $cell_master] || [string match *lgcp* $cell_master]
+        || [string match sg13g2_buf_* $cell_master]} continue
+    if {[eco_next_size $cell_master] ne ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [eco_clock_leaf_p $net]} continue
+    dict set nets [$net getName] [format "%s %s %.3f ns" $name $cell_master [eco_pin_slew $pin]]
+  }
+  return $nets
+}
+
+proc eco_buffer_weak_path_drivers {nets} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_WIRE_BUFFER)]
-  set limit $::env(ECO_PATH_SLEW)
-  set nets [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      if {[eco_pin_slew $pin] <= $limit} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} continue
-      set cell_master [get_property $cell ref_name]
-      # Buffers and clock gates are no weak drivers
-      if {![string match sg13g2_* $cell_master] || [string match *lgcp* $cell_master]
-          || [string match sg13g2_buf_* $cell_master]} continue
-      if {[eco_next_size $cell_master] ne ""} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [eco_clock_leaf_p $net]} continue
-      dict set nets [$net getName] [format "%s %s %.3f ns" [get_full_name $pin] $cell_master [eco_pin_slew $pin]]
-    }
-  }
   set count 0
   dict for {net_name why} $nets {
     set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      puts "eco: $net_name ($why) is gone after the sizing, left as it is"
+      continue
+    }
     set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
     lassign [lrange [$driver getAvgXY] 1 2] from_x from_y
     set loads {}
     set sum_x 0
@@ -201,5 +218,11 @@ proc eco_buffer_weak_path_drivers {} {
 
 eco_buffer_extracted_violators
 if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) ne ""} {
-  eco_buffer_weak_path_drivers
+  if {![info exists ::eco_weak_start]} {
+    error "eco: ECO_PATH_SLEW is set, but the round's start was not looked at (eco_path_outputs_over)"
+  }
+  set now [eco_path_outputs_over $::env(ECO_PATH_SLEW)]
+  set weak [eco_weak_path_nets [concat $::eco_weak_start $now]]
+  puts "eco: [llength $::eco_weak_start] outputs over [format %.2f $::env(ECO_PATH_SLEW)] ns on failing paths at the round's start, [llength $now] after the sizing; [dict size $weak] nets with a weak driver"
+  eco_buffer_weak_path_drivers $weak
 }

@@ -37,6 +37,10 @@ $(TOP_STAMPS)/eco.sha: top-eco-stamp-force $(TOP_STAMPS)/final.done
 # behind a weak driver, which the step of commit 6bada28 mended in one more
 # round (run T15, +0.198 ns). A round that leaves nothing to repair ends
 # the rounds.
+# ECO_PATH_SLEW is 0.5 ns: in run R6 the worst path after two rounds
+# (-0.127 ns) still ran through u_dispatcher/u_scheduler/_1660_, an
+# sg13g2_nand3_1 (the kit's only nand3) that drove 34.8 fF at 0.539 ns of
+# slew and took 0.845 ns, which 0.6 ns left out.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	@echo "top: ECO rounds"
 	$(PYTHON) flow/common/eco_rounds.py --toml signoff/iringa_dmc.toml --orfs "$(TOP_ECO_ROUND_ORFS)" \
@@ -46,7 +50,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/iringa_dmc/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
 	    ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt ECO_EDITS_TCL=$(CURDIR)/flow/iringa_dmc/eco_edits.tcl \
-	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_PATH_SLEW=0.6"
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_PATH_SLEW=0.5"
 	$(TOP_ECO_ORFS) elapsed
 	touch $@
 
