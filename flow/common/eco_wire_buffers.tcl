@@ -38,6 +38,107 @@ proc eco_violating_pins {} {
   return [lsort -unique $pins]
 }
 
+# Buffer an output port over a limit on sign-off's wires
+# The port buffers stand beside their drivers: in run R6 output8153, an
+# sg13g2_buf_16 beside u_lane3's scan_out[1] pin at (3355, 920) um, drove
+# 530 fF over about 2.4 mm to the scan_out[7] pad position at (1837, 0) um,
+# and the port's slew was 1.332 ns against 1.0 through every round; the
+# slew repair, on placement estimates, saw nothing to mend. The port's net
+# keeps its port and its loads beyond the new ECO_WIRE_BUFFER, which stands
+# halfway along an L-shaped path from the driver to the port, on the first
+# such path whose halfway point is clear of the lanes and memories (the
+# lanes fill the die's corners), stepping along the path where neither is.
+proc eco_inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_path_point {from to first length} {
+  # The point at a length along the L-shaped path, x first or y first
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  if {$first eq "x"} {
+    if {$length <= $dx} { return [list [expr {$x0 + $sx * $length}] $y0] }
+    return [list $x1 [expr {$y0 + $sy * ($length - $dx)}]]
+  }
+  if {$length <= $dy} { return [list $x0 [expr {$y0 + $sy * $length}]] }
+  return [list [expr {$x0 + $sx * ($length - $dy)}] $y1]
+}
+
+proc eco_buffer_output_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { return 0 }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} { return 0 }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} { return 0 }
+  set from [lrange [$driver getAvgXY] 1 2]
+  set box [$bterm getBBox]
+  set to [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set total [eco_distance $from $to]
+  set half [expr {$total / 2}]
+  set place ""
+  foreach first {x y} {
+    set point [eco_path_point $from $to $first $half]
+    if {![eco_inside_block {*}$point]} {
+      set place $point
+      break
+    }
+  }
+  if {$place eq ""} {
+    set step 10000
+    for {set offset $step} {$offset < $half && $place eq ""} {incr offset $step} {
+      foreach length [list [expr {$half + $offset}] [expr {$half - $offset}]] {
+        set point [eco_path_point $from $to x $length]
+        if {![eco_inside_block {*}$point]} {
+          set place $point
+          break
+        }
+      }
+    }
+  }
+  if {$place eq ""} {
+    puts "eco: $name over a limit, no place clear of the blocks on its path"
+    return 0
+  }
+  lassign $place x y
+  set master [[ord::get_db] findMaster $::env(ECO_WIRE_BUFFER)]
+  set stem [eco_clock_free_name eco_port_buffer]
+  set buffer [odb::dbInst_create $block $master $stem]
+  set in_net [odb::dbNet_create $block ${stem}_in]
+  # Loads nearer the driver than the new buffer go with the driver
+  set near 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[eco_distance $from [lrange [$iterm getAvgXY] 1 2]] < [eco_distance $from $place]} {
+      $iterm disconnect
+      $iterm connect $in_net
+      incr near
+    }
+  }
+  $driver disconnect
+  $driver connect $in_net
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s at (%.1f, %.1f) um drives output port %s, %.0f um from its driver %s along %.0f um (%d loads stay with the driver)" \
+    $stem [expr {$x / 1000.0}] [expr {$y / 1000.0}] $name [expr {$half / 1000.0}] \
+    "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [expr {$total / 1000.0}] $near]
+  return 1
+}
+
 proc eco_buffer_extracted_violators {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_WIRE_BUFFER)]
@@ -46,10 +147,15 @@ proc eco_buffer_extracted_violators {} {
   }
   # Pins over a limit, by net
   set by_net [dict create]
+  set port_count 0
   foreach name [eco_violating_pins] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
-      puts "eco: $name over a limit is no cell pin (a port), left to the slew repair"
+      if {[eco_buffer_output_port $name]} {
+        incr port_count
+      } else {
+        puts "eco: $name over a limit is no cell pin (a port), left to the slew repair"
+      }
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -123,7 +229,7 @@ proc eco_buffer_extracted_violators {} {
       $net_name [join $pin_names " "]]
     incr count
   }
-  puts "eco: $count buffers on nets over a limit on sign-off's wires"
+  puts "eco: $count buffers on nets over a limit on sign-off's wires, $port_count at output ports"
 }
 
 # Buffer weak drivers on the paths that miss setup
