@@ -515,15 +515,57 @@ routed result.
      - lane 658,671
      - ``r6_derates.rst``
    * - R7
-     - 971c59c
+     - 971c59c, 5bcc98a
      - both
      - ``make signoff`` from an empty build with every change so far: the
        lane's ECO rounds end with nothing over (the memory pin buffered),
-       lane SIGNOFF PASS (29 checks); the top still to come
+       lane SIGNOFF PASS (29 checks, again at 5bcc98a); the top's global
+       route after its hold repair (476 hold buffers) ends with five gcells
+       over by one track, and the make stops there
      - lane +0.353
      -
      - lane +0.040
+     - top 5 gcells
+     - lane clean (3,507 s; 2,954 s)
      -
-     - lane clean (3,507 s)
+     - ``r6_derates.rst``, ``r8_top_eco.rst``
+   * - G-a, G-b
+     - 5bcc98a, edited
+     - top
+     - global route from R7's clock tree with Metal3 kept at 0.25 (G-a),
+       and Metal5 at 0.05 as well (G-b): both with no overflow; G-a taken
+       (6731e60)
      -
-     - ``r6_derates.rst``
+     -
+     -
+     - 0
+     -
+     -
+     - ``r8_top_eco.rst``
+   * - P1, W1, P2
+     - 5bcc98a, ce0ecc7, 806700f
+     - top
+     - one ECO round each on R6's top: weak drivers taken at the round's
+       start, then the output port buffer; R6's top ends at +0.043 /
+       +0.050 ns with nothing over
+     - top +0.043
+     - 0.000
+     - top +0.050
+     -
+     -
+     -
+     - ``r8_top_eco.rst``
+   * - R8
+     - 6731e60, 806700f
+     - top
+     - R7's lane and top to the clock tree, then the global route of G-a,
+       the detailed route (0 violations) and the ECO rounds with the
+       changes of ce0ecc7 and 806700f, from -0.565 / -0.077 ns with 219
+       items over
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``r8_top_eco.rst``

@@ -1,0 +1,142 @@
+R7's top, run R8 and the top's ECO rounds
+=========================================
+
+Run R7 (``make -j2 -k signoff`` from an empty build, ``r6_derates.rst``)
+was resumed at 5bcc98a, which differs from 971c59c only in records. Its
+lane's sign-off ran again and passed again (SIGNOFF PASS dmc_lane, 29
+checks, the kit's DRC in 2,954 s). Its top had reached the clock tree in
+the first session.
+
+R7's top: global route overflow after the hold repair
+------------------------------------------------------
+
+R7's top global route met every layer with no overflow. The flow's repair
+after it then found 604 endpoints missing hold (worst -0.403 ns at
+``u_dispatcher/u_scheduler/g_job_buffer[3].u_term_queue/entry[1][0]``'s
+scan input) and inserted 476 hold buffers (R6: 358 endpoints, -0.331 ns).
+The incremental route after that repair stopped on GRT-0116: five gcells
+over by one horizontal track each (capacity 24 or 26, usage one more), all
+in the spine between the south lanes (top edge y = 911 um) and the residual
+buffer's memories (bottom edge y = 1096 um), at y = 921 to 1001 um. The
+make stopped there.
+
+Two global routes from R7's clock-tree database, each in a copy of the
+build, with the top's layer adjustments changed (runs G-a and G-b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal3 / Metal5 kept in hand
+     - Hold endpoints, worst
+     - Hold buffers
+     - Repair buffers
+     - Overflow after the repair
+     - Largest move in legalization
+   * - R7
+     - 0.30 / 0.10
+     - 604, -0.403 ns
+     - 476
+     - 228
+     - 5 gcells (GRT-0116)
+     - 264.6 um
+   * - G-a
+     - 0.25 / 0.10
+     - 517, -0.264 ns
+     - 275
+     - 231
+     - none
+     - 121.0 um
+   * - G-b
+     - 0.25 / 0.05
+     - 404, -0.233 ns
+     - 324
+     - 167
+     - none
+     - 264.6 um
+
+Both routed with no overflow. G-a changes one layer and moved no cell
+further than 121 um in the legalization after the hold repair, so it was
+taken (6731e60). In each run the repair's hold misses started at the
+scheduler's scan inputs and ``u_dispatcher/u_scheduler/held[8]``, which the
+repair kept at -0.146 to -0.169 ns for several hundred iterations before it
+met the margin; why that endpoint is so hard to mend was not looked into.
+
+Run R8
+------
+
+Run R8 continues G-a's build: R7's lane and R7's top up to the clock tree,
+and from the global route on at 6731e60. The route stage's content stamp
+was written by hand for the new ``pre_global_route.tcl``, whose text
+differs from G-a's only in its comment. During the detailed route a
+script of this session ended the stage's make by mistake; the router's own
+process ran on and wrote ``5_2_route.odb`` (0 violations, 5,279 s), and
+the stage's remaining steps (fill cells, ``5_route.odb``) were run by hand
+with the make's own commands before ``make top-eco`` took over at 806700f.
+
+R8's ECO stage measured the routed top with sign-off's extraction::
+
+    eco: start {'setup': -0.564881, 'hold': -0.077121, 'over': 219}
+
+The setup misses end at ``u_dispatcher/u_scheduler/held[8]`` (from
+``u_core_registers/table_valid[3]``) and the scheduler's clock-gate
+enables; hold misses at fast end at scan inputs of ``u_residual_buffer``
+and ``u_ref_router``. The residual buffer's first memory clock reads
+0.909 ns of slew at slow (limit 0.5952 ns), 18 register clock pins of the
+scheduler's queues are over the 150 ps clock slew at typical, and 14 of
+1,558 port registers stand over 0.5 ns from the mean clock arrival.
+
+Weak drivers taken at the round's start
+---------------------------------------
+
+On run R6's top, two rounds at 5bcc98a ended at setup -0.400 ns and then
+-0.127 ns, each time with the same class left: a long path from the
+generator's ``item_beat`` registers into a clock gate's enable in the
+scheduler, through an ``sg13g2_nand3_1`` driving 34.8 fF (0.845 ns) and an
+``sg13g2_nor3_2`` driving 88.7 fF at 0.886 ns of slew. The round's own
+setup repair reported -0.672 ns mended to +0.054 ns in the first round and
+-0.400 ns to +0.138 ns in the second, while sign-off's extraction of the
+routed results read -0.400 ns and -0.127 ns. The step that buffers weak
+drivers on failing paths looked only after that repair, so it found no
+failing path and buffered nothing.
+
+ce0ecc7 takes those paths also at the round's start, where the timer
+holds sign-off's parasitics unchanged and agrees with sign-off to the
+picosecond, and lowers ECO_PATH_SLEW to 0.5 ns so that the nand3 above
+is taken. 806700f buffers an output port over a limit halfway along its
+path, clear of the lanes and memories: R6's ``scan_out[7]`` stayed at
+1.332 ns of slew (limit 1.0 ns) through every round, its port buffer
+standing 2.4 mm away beside ``u_lane3``'s pin.
+
+Both were tried on R6's top, each as one more round on the last kept
+database, in folders of their own (the probe rounds P1, W1 and P2; the
+same round script as the stage, at eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Scripts
+     - Start setup / hold / over
+     - Result setup / hold / over
+     - Edits of note
+   * - P1
+     - 5bcc98a
+     - -0.400 / +0.040 / 18
+     - -0.127 / +0.050 / 18
+     - no weak driver found after the sizing
+   * - W1
+     - ce0ecc7
+     - -0.127 / +0.050 / 18
+     - +0.043 / +0.050 / 6
+     - 3 weak drivers from the start (2 ``nor3_2``, 1 ``nand3_1``), 0 after
+       the sizing
+   * - P2
+     - 806700f
+     - +0.043 / +0.050 / 6
+     - +0.043 / +0.050 / 0
+     - ``eco_port_buffer_0`` at (2136, 920) um, halfway to ``scan_out[7]``
+
+So R6's top ends with nothing left for the rounds to repair. R6's lane
+failed sign-off (``r6_derates.rst``), so R6 as a whole is not a candidate
+for sign-off, and R6's top sign-off was not run.
