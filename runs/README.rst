@@ -561,10 +561,10 @@ routed result.
      - R7's lane and top to the clock tree, then the global route of G-a,
        the detailed route (0 violations) and the ECO rounds with the
        changes of ce0ecc7 and 806700f, from -0.565 / -0.077 ns with 219
-       items over
-     -
-     -
-     -
+       items over to +0.091 / +0.051 ns with nothing over in three rounds
+     - top +0.091
+     - 0.000
+     - top +0.051
      - 0
      -
      -

@@ -86,6 +86,49 @@ and ``u_ref_router``. The residual buffer's first memory clock reads
 scheduler's queues are over the 150 ps clock slew at typical, and 14 of
 1,558 port registers stand over 0.5 ns from the mean clock arrival.
 
+The rounds, with the changes of ce0ecc7 and 806700f (below)::
+
+    eco: round 1 {'setup': -0.010314, 'hold': -0.018223, 'over': 14} slack kept
+    eco: round 2 {'setup': 0.090574, 'hold': 0.039752, 'over': 2} slack kept
+    eco: round 3 {'setup': 0.090541, 'hold': 0.050799, 'over': 0} slack kept
+    eco: round 3 leaves nothing to repair
+
+So R8's top ends its ECO rounds at setup +0.091 ns and hold +0.051 ns on
+sign-off's extraction, with no pin over a limit (R5: +0.085 / +0.014 ns;
+R3 and R4: +0.059 / +0.003 ns). The stage took 106 minutes (01:27 to
+03:13), the final stage included.
+
+.. image:: images/top_r8_routed.png
+   :width: 480
+
+The first round resized 11 clock buffers, split 6 clock nets and buffered
+4 register groups, upsized 47 drivers, buffered 12 load pins whose driver
+had no larger size, and took 41 outputs over 0.5 ns on failing paths at its
+start (none after its sizing), 31 of them on nets of weak drivers, which
+it buffered. After the second round one memory address pin was over,
+``u_residual_buffer/g_sram[0]`` ``B_ADDR[7]`` at 0.5992 ns against
+0.5952 ns, in both modes, which the third round mended; after the second
+round clock-pin slew was 99.6 ps at typical and the port registers stood
+within 0.372 ns of the mean arrival.
+
+The worst path at the start shows a cause that the rounds work around and
+do not remove. ``held`` is a 9-bit counter in the scheduler. Its bits
+stand in two of the top's clock regions, so the pre-tree step gave part of
+them a clone of their clock gate (``clk_gate_clone_5``), and the tree
+clocks ``held[4]`` and ``held[8]`` 0.52 ns after ``held[2]`` and
+``held[5]`` at fast. The route stage's hold repair then put
+``sg13g2_dlygate4sd3_1`` cells behind the counter's carry logic
+(``hold29256``, ``hold29672``), which cost 1.33 ns at slow on the path
+from ``table_valid[3]`` to ``held[8]`` while their hold slack was
++0.183 and +0.247 ns at fast. A step that moves such delay cells to a
+smaller delay cell while hold allows was tried on R8's routed database
+with sign-off's parasitics: ``held[8]`` went from -0.565 to -0.160 ns of
+setup, hold through the two cells stayed at +0.066 and +0.093 ns, and the
+worst setup went to -0.367 ns. It was not put into the flow, since the
+rounds had met setup without it by then. Keeping a register group's clock
+gate in one region, or balancing a clone's subtree with its gate's, needs
+the tree to be built again.
+
 Weak drivers taken at the round's start
 ---------------------------------------
 
