@@ -124,4 +124,14 @@ The lane's sign-off in R7 (kit DRC in 3,507 s) passes every check::
     PASS  record       20 of 20 items passed
     SIGNOFF PASS dmc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-R7's top was still to come when this was written.
+R7's top stopped at its global route, and run R8 continued its build
+(``r8_top_eco.rst``).
+
+R6's top ECO rounds
+-------------------
+
+R6's top ECO stage was ended by the session's end during its second
+round. Its later rounds were run as probe rounds in folders of their own,
+with the ECO changes of ce0ecc7 and 806700f: R6's top ends at setup
++0.043 ns and hold +0.050 ns with nothing over (``r8_top_eco.rst``).
+R6's top sign-off was not run, since its lane failed sign-off.
