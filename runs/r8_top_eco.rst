@@ -183,3 +183,31 @@ same round script as the stage, at eight threads):
 So R6's top ends with nothing left for the rounds to repair. R6's lane
 failed sign-off (``r6_derates.rst``), so R6 as a whole is not a candidate
 for sign-off, and R6's top sign-off was not run.
+
+Flat timing and budgets on R8
+-----------------------------
+
+``make flat-timing`` and ``make partition-budgets`` on R8's final netlists
+(the lane of R7 and the top after its ECO rounds), with the top extracted by
+sign-off, while the top's sign-off ran::
+
+         mode     corner  setup WNS  setup TNS  violators   hold WNS   hold TNS  violators
+         func       slow      0.091      0.000          0      0.071      0.000          0
+         func        typ      1.612      0.000          0      0.070      0.000          0
+         func       fast      2.307      0.000          0      0.040      0.000          0
+        shift       slow      1.568      0.000          0      0.071      0.000          0
+        shift        typ      4.342      0.000          0      0.070      0.000          0
+        shift       fast      5.845      0.000          0      0.040      0.000          0
+    FLAT TIMING PASS
+
+Across the lanes' ports at slow, setup is +0.816 ns from the top into a
+lane and +1.519 ns from a lane into the top; inside the lanes +0.514 ns.
+The core reset, which R5 missed by 0.041 ns, is no longer among the worst
+paths. Every partition budget row with a path is within its window, the
+least margin 0.074 ns (``ref_*`` input hold at fast, ``u_lane0/ref_addr[6]``)
+and ``rst_n`` with 1.245 ns of setup and 0.503 ns of hold margin::
+
+    PARTITION BUDGETS MET
+
+The integration guide's budget table is regenerated from these figures.
+
