@@ -211,3 +211,24 @@ and ``rst_n`` with 1.245 ns of setup and 0.503 ns of hold margin::
 
 The integration guide's budget table is regenerated from these figures.
 
+
+Own checks and sign-off on R8
+-----------------------------
+
+``make own-checks`` ran beside the top's sign-off. At the time of writing,
+scan shift passed through every chain (the top's 12 chains, 27,349 scan
+flip-flops, SCAN PASS), the fixed latencies passed (LATENCY PASS, each
+check also seen to fail on its bad input), and the power check passed
+(POWER PASS): idle standard-cell power is 10.8% of sustained at typical
+(20.843 of 192.826 mW) and 10.7% at slow, estimates. The utilization check
+is expected to fail as before (``signoff/pending``); its result, the clock
+tree report and the repeated flat timing were still to come.
+
+The top's sign-off (``signoff run signoff/iringa_dmc.toml``, started at
+03:13 on R8's final database, with R7's lane sign-off report beside it)
+had passed 26 checks and failed none at the time of writing: design,
+size, bench, structure, placement, antenna, crossings, equiv, grid,
+parasitics, electrical, slack, corners, gatesim, coverage, macros,
+exceptions, clocks, constrained, sdc, power, mutants, ir, routing, rtl and
+lvs. The kit's DRC and the record, levels, goals and faults checks were
+still running, so R8's top is not signed off here.
