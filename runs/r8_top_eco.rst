@@ -224,6 +224,7 @@ check also seen to fail on its bad input), and the power check passed
 is expected to fail as before (``signoff/pending``); its result, the clock
 tree report and the repeated flat timing were still to come.
 
+
 The top's sign-off (``signoff run signoff/iringa_dmc.toml``, started at
 03:13 on R8's final database, with R7's lane sign-off report beside it)
 had passed 26 checks and failed none at the time of writing: design,
@@ -232,3 +233,50 @@ parasitics, electrical, slack, corners, gatesim, coverage, macros,
 exceptions, clocks, constrained, sdc, power, mutants, ir, routing, rtl and
 lvs. The kit's DRC and the record, levels, goals and faults checks were
 still running, so R8's top is not signed off here.
+
+The remaining own checks on R8
+------------------------------
+
+Run again in the next session on the same build (``make -k
+clock-tree-report utilization flat-timing flat-timing-excerpts
+partition-budgets``), while the top's sign-off ran a second time:
+
+* Flat timing repeated the figures above to the last digit (FLAT TIMING
+  PASS), and its check with a 4 ns core clock failed as it should
+  (setup -4.242 ns). The excerpts of the six sessions are
+  ``r8_flat_timing.rst``. PARTITION BUDGETS MET again; a first attempt in
+  that make ran the budgets before the repeated flat timing had written
+  its shift-mode figures and stopped with PARTITION BUDGETS ERROR (a
+  missing file), as the script should.
+* The clock tree report passes (CLOCK TREE REPORT PASS, every group
+  reached at every corner). On sign-off's extraction, insertion and skew
+  are reported only, as the plan sets no limit on them:
+
+  ::
+
+      slow  group                               sinks   min ns  mean ns   max ns  skew ns  slew ps  >150 ps
+            top registers, core_clk              8483    2.434    3.338    3.981    1.547    374.7        6
+              flip-flops, core_clk               8189    2.605    3.359    3.981    1.377    146.1        0
+              clock gates, core_clk               294    2.434    2.760    3.464    1.029    374.7        6
+            lane clock ports, core_clk              4    0.966    0.977    0.985    0.019    184.3        4
+            SRAM clock pins, core_clk              12    2.235    2.368    2.472    0.237    461.8        5
+      typ   flip-flops, core_clk               8189    1.663    2.163    2.610    0.947     99.6        0
+            clock gates, core_clk               294    1.549    1.778    2.291    0.742    314.8        4
+            lane clock ports, core_clk              4    0.610    0.620    0.627    0.016    121.7        0
+            SRAM clock pins, core_clk              12    1.411    1.507    1.578    0.168    388.1        2
+      fast  flip-flops, core_clk               8189    1.116    1.481    1.822    0.706     79.0        0
+
+  The register clock pins stay under sign-off's 150 ps at typical
+  (99.6 ps), and sign-off's clocks check passes. Six clock pins are over
+  150 ps at typical in this report: four clock-gate inputs (314.8 ps at
+  worst) and two memory clocks (388.1 ps at worst,
+  ``u_residual_buffer/g_sram[2]``'s ``B_CLK``). They are within the
+  memories' and cells' Liberty limits, which sign-off's electrical check
+  judges, but they stand as a weakness of the tree: the first memory of
+  the residual buffer had 0.909 ns at slow before the ECO rounds resized
+  its driver.
+* Utilization: UTILIZATION FAIL, 7 of 8 items, as expected. The top's own
+  region starts at 45.65% against 52% (the open item in
+  ``signoff/pending``) and ends at 56.29% (566,291 um2 synthesized, 908,882
+  um2 of standard cells at the end, 903,901 um2 of memories, over 3,220,382
+  um2), within 45% to 66%.
