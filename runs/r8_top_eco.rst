@@ -280,3 +280,40 @@ partition-budgets``), while the top's sign-off ran a second time:
   ``signoff/pending``) and ends at 56.29% (566,291 um2 synthesized, 908,882
   um2 of standard cells at the end, 903,901 um2 of memories, over 3,220,382
   um2), within 45% to 66%.
+
+R8's top sign-off
+-----------------
+
+The sign-off started at 03:13 was stopped by the end of that session
+during the kit's DRC. It was started again at 04:47 on the same build and
+ended at 08:07::
+
+    PASS  lvs          11 of 11 items passed, 1463 s
+    PASS  drc          3 of 3 items passed, 11418 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 9 s
+    FAIL  record       20 of 21 items passed, 0 s
+            fail excepted_endpoints: 1996, recorded as 1992 (within 0.02)
+    figures: ... synth_cells=27149 die_area_um2=9.5311e+06 core_area_um2=9.342e+06 cell_area_um2=9.0888e+05
+      wire_length_um=4.7363e+06 power_mw=192.74 period_ns=8.333 setup_slack_ns=0.090541 hold_slack_ns=0.050799
+      timed_endpoints=39694 exceptions=12 excepted_endpoints=1996 max_delays_ns=8.333
+    SIGNOFF FAIL iringa_dmc (not signed off): 30 passed; failed: record; not applicable: lock, frozen, rebuilt
+
+Every check of the design passed; only the record check failed, on the
+count of endpoints under the timing exceptions, against the figures
+recorded from run T15. The timing sessions' audit lists name the cause.
+The two exceptions of the host-to-core crossing (the ``set_max_delay`` and
+the hold ``set_false_path`` from ``hclk`` to ``core_clk``) cover 464
+endpoints in the functional mode and 463 in shift mode, against 463 and
+462 in R3's top. The one more endpoint is ``clk_gate_clone_3/GATE``, a
+clone that the top's pre-tree step made of one of the core registers'
+clock gates (``u_core_registers/_2415_`` to ``_2429_``), whose enable
+comes from the host's ``request_register``: two exceptions in two modes
+make the four. The crossings check passes with it.
+
+The record was renewed as sign-off's help describes, by ``signoff run
+signoff/iringa_dmc.toml --only exceptions,parasitics,slack --record`` on
+R8's top, which wrote R8's figures (setup +0.090541 ns, hold +0.050799 ns,
+1,996 excepted endpoints) into ``runs/signoff.csv`` (0774321). A full
+sign-off of R8's top was started again at 08:13 with that record.
