@@ -561,11 +561,29 @@ routed result.
      - R7's lane and top to the clock tree, then the global route of G-a,
        the detailed route (0 violations) and the ECO rounds with the
        changes of ce0ecc7 and 806700f, from -0.565 / -0.077 ns with 219
-       items over to +0.091 / +0.051 ns with nothing over in three rounds
+       items over to +0.091 / +0.051 ns with nothing over in three rounds;
+       flat timing and every partition budget met; top sign-off: 30 of 31
+       checks passed, record failed on 1,996 excepted endpoints against
+       1,992 (renewed in 0774321), run again
      - top +0.091
      - 0.000
      - top +0.051
      - 0
-     -
+     - top clean (11,418 s)
+     - top 908,882
+     - ``r8_top_eco.rst``, ``r8_flat_timing.rst``
+   * - R9
+     - b2ef380
+     - both
+     - ``make signoff`` on a clean clone with an empty build: the lane
+       repeats R7's to the digit (ECO start +0.330099 / +0.040023 ns, two
+       rounds to +0.353062 / +0.039952 ns with nothing over) and passes
+       sign-off (29 checks); the top repeats R8's global route (231 repair
+       and 275 hold buffers); running at the time of writing
+     - lane +0.353
+     - 0.000
+     - lane +0.040
+     - 0
+     - lane clean (3,125 s)
      -
      - ``r8_top_eco.rst``

@@ -317,3 +317,28 @@ signoff/iringa_dmc.toml --only exceptions,parasitics,slack --record`` on
 R8's top, which wrote R8's figures (setup +0.090541 ns, hold +0.050799 ns,
 1,996 excepted endpoints) into ``runs/signoff.csv`` (0774321). A full
 sign-off of R8's top was started again at 08:13 with that record.
+
+Run R9: ``make signoff`` on a clean checkout
+-------------------------------------------
+
+Run R9 is ``make -j2 -k signoff`` on a clean clone of b2ef380 with an empty
+``build/``, started at 04:47 in the same session as R8's second top
+sign-off. It builds R8's flow from the RTL, so its layouts should equal
+R7's lane and R8's top. At the time of writing:
+
+* The lane's ECO stage repeats R7's to the digit::
+
+      eco: start {'setup': 0.330099, 'hold': 0.040023, 'over': 6}
+      eco: round 1 {'setup': 0.346169, 'hold': 0.03997, 'over': 6} slack kept
+      eco: round 2 {'setup': 0.353062, 'hold': 0.039952, 'over': 0} slack kept
+      eco: round 2 leaves nothing to repair
+
+  and the lane's sign-off passes::
+
+      PASS  drc          3 of 3 items passed, 3125 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS dmc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+* The top's global route repeats R8's (231 buffers in the repair at the
+  global route, 275 hold buffers, no overflow), and its detailed route
+  was running.
