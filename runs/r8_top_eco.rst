@@ -340,5 +340,15 @@ R7's lane and R8's top. At the time of writing:
       SIGNOFF PASS dmc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 * The top's global route repeats R8's (231 buffers in the repair at the
-  global route, 275 hold buffers, no overflow), and its detailed route
-  was running.
+  global route, 275 hold buffers, no overflow). Its detailed route ends
+  with 0 violations (6,969 s, beside R8's sign-off and a landing test),
+  and the routed top's netlist and DEF (``6_final.v``, ``6_final.def``)
+  are byte for byte those of R8, so the hand steps of R8's route stage
+  changed nothing. Its ECO stage starts from R8's figures::
+
+      eco: start {'setup': -0.564881, 'hold': -0.077121, 'over': 219}
+
+  and was running at the time of writing. The top's sign-off reads the
+  record renewed in 0774321: R9's checkout was brought to fe0bb4b, which
+  differs from b2ef380 only in records and documents, before the make
+  reached it.
