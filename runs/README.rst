@@ -579,7 +579,9 @@ routed result.
        repeats R7's to the digit (ECO start +0.330099 / +0.040023 ns, two
        rounds to +0.353062 / +0.039952 ns with nothing over) and passes
        sign-off (29 checks); the top repeats R8's global route (231 repair
-       and 275 hold buffers); running at the time of writing
+       and 275 hold buffers), routes to R8's netlist and DEF byte for byte
+       (0 violations) and repeats R8's first ECO round; running at the time
+       of writing
      - lane +0.353
      - 0.000
      - lane +0.040

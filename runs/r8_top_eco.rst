@@ -347,8 +347,10 @@ R7's lane and R8's top. At the time of writing:
   changed nothing. Its ECO stage starts from R8's figures::
 
       eco: start {'setup': -0.564881, 'hold': -0.077121, 'over': 219}
+      eco: round 1 {'setup': -0.010314, 'hold': -0.018223, 'over': 14} slack kept
 
-  and was running at the time of writing. The top's sign-off reads the
+  which is R8's first round to the digit; its second round was running at
+  the time of writing. The top's sign-off reads the
   record renewed in 0774321: R9's checkout was brought to fe0bb4b, which
   differs from b2ef380 only in records and documents, before the make
   reached it.
