@@ -580,8 +580,8 @@ routed result.
        rounds to +0.353062 / +0.039952 ns with nothing over) and passes
        sign-off (29 checks); the top repeats R8's global route (231 repair
        and 275 hold buffers), routes to R8's netlist and DEF byte for byte
-       (0 violations) and repeats R8's first ECO round; running at the time
-       of writing
+       (0 violations) and repeats R8's three ECO rounds to the digit
+       (+0.091 / +0.051 ns, nothing over); its top's sign-off still to come
      - lane +0.353
      - 0.000
      - lane +0.040

@@ -348,9 +348,12 @@ R7's lane and R8's top. At the time of writing:
 
       eco: start {'setup': -0.564881, 'hold': -0.077121, 'over': 219}
       eco: round 1 {'setup': -0.010314, 'hold': -0.018223, 'over': 14} slack kept
+      eco: round 2 {'setup': 0.090574, 'hold': 0.039752, 'over': 2} slack kept
+      eco: round 3 {'setup': 0.090541, 'hold': 0.050799, 'over': 0} slack kept
+      eco: round 3 leaves nothing to repair
 
-  which is R8's first round to the digit; its second round was running at
-  the time of writing. The top's sign-off reads the
+  which are R8's rounds to the digit. The top's sign-off and the own
+  checks of R9 were still to come at the time of writing. The top's sign-off reads the
   record renewed in 0774321: R9's checkout was brought to fe0bb4b, which
   differs from b2ef380 only in records and documents, before the make
   reached it.
