@@ -352,8 +352,9 @@ R7's lane and R8's top. At the time of writing:
       eco: round 3 {'setup': 0.090541, 'hold': 0.050799, 'over': 0} slack kept
       eco: round 3 leaves nothing to repair
 
-  which are R8's rounds to the digit. The top's sign-off and the own
-  checks of R9 were still to come at the time of writing. The top's sign-off reads the
+  which are R8's rounds to the digit, and its final netlist and DEF after
+  the rounds are byte for byte R8's. The top's sign-off and the own checks
+  of R9 were still to come at the time of writing. The top's sign-off reads the
   record renewed in 0774321: R9's checkout was brought to fe0bb4b, which
   differs from b2ef380 only in records and documents, before the make
   reached it.
