@@ -564,7 +564,7 @@ routed result.
        items over to +0.091 / +0.051 ns with nothing over in three rounds;
        flat timing and every partition budget met; top sign-off: 30 of 31
        checks passed, record failed on 1,996 excepted endpoints against
-       1,992 (renewed in 0774321), run again
+       1,992 (renewed in 0774321); run again: SIGNOFF PASS, 31 checks
      - top +0.091
      - 0.000
      - top +0.051

@@ -318,6 +318,19 @@ R8's top, which wrote R8's figures (setup +0.090541 ns, hold +0.050799 ns,
 1,996 excepted endpoints) into ``runs/signoff.csv`` (0774321). A full
 sign-off of R8's top was started again at 08:13 with that record.
 
+The full sign-off of R8's top, started again at 08:13 with that record,
+ended at 11:55::
+
+    PASS  lvs          11 of 11 items passed, 2055 s
+    PASS  drc          3 of 3 items passed, 13316 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 7 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS iringa_dmc: 31 passed; not applicable: lock, frozen, rebuilt
+
+So R8's top is signed off, beside R7's lane (SIGNOFF PASS dmc_lane).
+
 Run R9: ``make signoff`` on a clean checkout
 -------------------------------------------
 
