@@ -109,7 +109,9 @@ module dmc_ahb_slave (
   end
 
   // Transfer sequencing
-  always_ff @(posedge hclk) begin
+  // hresetn clears these asynchronously: AHB-Lite asserts it at any time and wants
+  // HREADYOUT high for as long as it is low, and a write in its data phase must not land.
+  always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= STATE_READY;
       ahb_hreadyout <= 1'b1;

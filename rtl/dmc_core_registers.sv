@@ -49,6 +49,9 @@ module dmc_core_registers (
   logic             picture_write;
   logic             table_write;
   logic             picture_write_ready;
+  logic             table_taken;
+  logic [1:0]       table_landing;
+  logic             table_busy;
 
   assign picture_register = access_register == REG_PIC_STRIDE
                          || (access_register >= REG_REF_BASE_FIRST
@@ -76,7 +79,7 @@ module dmc_core_registers (
     if (picture_write) begin
       complete = picture_write_ready;
     end else if (table_write) begin
-      complete = (table_pending == 4'd0);
+      complete = table_taken && !table_busy;
     end else begin
       complete = access_valid;
     end
@@ -152,18 +155,41 @@ module dmc_core_registers (
   end
 
   // Take a table word once the previous one has landed everywhere
+  // The write completes only after the lanes' SRAMs have taken the word: a core reset
+  // before then ends the access with ERROR, so an OKAY never stands for a lost word.
+  assign table_busy = (table_pending != 4'd0) || (table_landing != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_taken <= 1'b0;
+    end else if (!access_active) begin
+      table_taken <= 1'b0;
+    end else if (table_write && !table_busy) begin
+      table_taken <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_pending <= 4'd0;
-    end else if (table_write && table_pending == 4'd0) begin
+    end else if (table_write && !table_taken && !table_busy) begin
       table_pending <= table_select[3:0];
     end else begin
       table_pending <= table_pending & ~table_landed;
     end
   end
 
+  // Follow a landed word through the lane's write register into its SRAM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_landing <= 2'd0;
+    end else begin
+      table_landing <= {table_landing[0], table_landed != 4'd0};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (table_write && table_pending == 4'd0) begin
+    if (table_write && !table_taken && !table_busy) begin
       table_addr <= table_select[9:4];
       table_data <= {access_data, table_low};
     end

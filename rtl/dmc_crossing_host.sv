@@ -45,7 +45,7 @@ module dmc_crossing_host (
   assign fail = request && !releasing && !core_alive;
 
   // Hold the request until the transfer completes on AHB
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       request <= 1'b0;
       releasing <= 1'b0;

@@ -42,6 +42,7 @@ module dmc_dispatcher (
   logic             pop;
   logic             generator_empty;
   logic             field_picture;
+  logic             collecting;
   logic             mb_valid;
   logic [6:0]       mb_x;
   logic [6:0]       mb_y;
@@ -86,6 +87,7 @@ module dmc_dispatcher (
     .generator_empty (generator_empty),
     .picture_start   (picture_start),
     .field_picture   (field_picture),
+    .collecting      (collecting),
     .mb_valid        (mb_valid),
     .mb_x            (mb_x),
     .mb_y            (mb_y),
@@ -156,6 +158,6 @@ module dmc_dispatcher (
     .jobs_idle        (jobs_idle)
   );
 
-  assign dispatch_idle = queue_empty && generator_empty && !item_valid && jobs_idle;
+  assign dispatch_idle = queue_empty && !collecting && generator_empty && !item_valid && jobs_idle;
 
 endmodule

@@ -13,6 +13,7 @@ module dmc_macroblock_assembler (
   output logic           picture_start,
   output logic           field_picture,
 
+  output logic           collecting,
   output logic           mb_valid,
   output logic [6:0]     mb_x,
   output logic [6:0]     mb_y,
@@ -33,7 +34,6 @@ module dmc_macroblock_assembler (
   localparam logic [3:0] KIND_VECTOR = 4'd3;
 
   logic [3:0]  beat_kind;
-  logic        collecting;
   logic [2:0]  vectors_left;
   logic [2:0]  vector_index;
   logic        take_picture;
