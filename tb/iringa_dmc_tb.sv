@@ -151,6 +151,7 @@ module iringa_dmc_tb;
   real         period_ns;
   real         timeout_us;
   int          fail_count;
+  int          fail_limit;
   int          test_mode_arg;
 
   // Checks made, for the closing summary
@@ -257,7 +258,7 @@ module iringa_dmc_tb;
   task automatic fail(input string message);
     fail_count++;
     $display("BENCH FAIL at %t: %s", $realtime, message);
-    if (fail_count >= FAIL_LIMIT) begin
+    if (fail_limit > 0 && fail_count >= fail_limit) begin
       $display("BENCH FAIL: stopping after %0d failures", fail_count);
       $finish;
     end
@@ -715,9 +716,14 @@ module iringa_dmc_tb;
     if (!((cand_new && match_new) || (cand_old && match_old))) begin
       fail($sformatf("writeback block %0d beat %0d: %024h, expected %024h%s", wb_beats / 2, wb_beats % 2, s_wb_data, r[95:0],
                      r[95:0] != wb_alt[wb_beats] ? $sformatf(" or %024h", wb_alt[wb_beats]) : ""));
+
+      // Judge the next beats afresh, so that one bad block is reported once
+      cand_new = 1'b1;
+      cand_old = 1'b1;
+    end else begin
+      cand_new = cand_new && match_new;
+      cand_old = cand_old && match_old;
     end
-    cand_new = cand_new && match_new;
-    cand_old = cand_old && match_old;
     if (s_wb_last !== 1'(wb_beats % 2))
       fail($sformatf("writeback block %0d beat %0d: wb_last %b", wb_beats / 2, wb_beats % 2, s_wb_last));
     if (r[200 + WB_GROUP_END]) begin
@@ -1396,6 +1402,7 @@ module iringa_dmc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("test_mode=%d", test_mode_arg)) test_mode_arg = 0;
+    if (!$value$plusargs("fail_limit=%d", fail_limit)) fail_limit = FAIL_LIMIT;
     test_mode = test_mode_arg != 0;
 
     // Bench state, set here since a run may start from any values
