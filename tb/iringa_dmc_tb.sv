@@ -9,6 +9,7 @@ module iringa_dmc_tb;
   localparam int SEGMENT_MAX = 256;
   localparam int QUEUE_MAX = 4096;
   localparam int FAIL_LIMIT = 10;
+  localparam real HRESET_SKEW_NS = 1.0;
   localparam int SETTLE_CYCLES = 8;
   localparam int BYPASS_CYCLES = 2;
   localparam int STALL_WATCHDOG = 40000;
@@ -41,6 +42,9 @@ module iringa_dmc_tb;
   localparam int FL_FOREIGN = 5;
   localparam int FL_SEQUENTIAL = 6;
   localparam int FL_HRESET = 7;
+
+  // Extra AHB operation flags
+  localparam int EX_HRESET_BETWEEN_EDGES = 1;
 
   // Expected AHB responses
   localparam int RESP_OKAY = 0;
@@ -155,7 +159,7 @@ module iringa_dmc_tb;
   int          test_mode_arg;
 
   // Checks made, for the closing summary
-  int n_beats, n_reads, n_ops, n_engine_busy, n_engine_idle, n_res_free, n_res_held, n_reset_checks;
+  int n_beats, n_reads, n_ops, n_engine_busy, n_engine_idle, n_res_free, n_res_held, n_reset_checks, n_hreset_checks;
 
   // Case data
   logic [255:0] cases [CASE_MAX];
@@ -248,7 +252,10 @@ module iringa_dmc_tb;
   int          poll_gap, poll_tries;
   int          hreset_left, hreset_req, hreset_edges;
   int          mark_reset_in, mark_result, mark_count;
+  bit          mark_reset_between;
+  logic [31:0] mark_reset_data;
   real         mark_ns;
+  bit          fabric_was_up;
   longint      hcycle;
 
   assign ahb_hready = hready_from_ours ? ahb_hreadyout : fg_ready;
@@ -267,8 +274,8 @@ module iringa_dmc_tb;
   task automatic finish_bench();
     $display("bench: checked %0d writeback beats, %0d read addresses, %0d AHB responses, ENGINE busy %0d and idle %0d times",
              n_beats, n_reads, n_ops, n_engine_busy, n_engine_idle);
-    $display("bench: checked res_ready free %0d and held %0d times, reset outputs %0d times", n_res_free, n_res_held,
-             n_reset_checks);
+    $display("bench: checked res_ready free %0d and held %0d times, core reset outputs %0d times, AHB outputs in reset %0d times",
+             n_res_free, n_res_held, n_reset_checks, n_hreset_checks);
     if (fail_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", fail_count);
     $finish;
@@ -359,6 +366,10 @@ module iringa_dmc_tb;
 
   function automatic bit rec_flag(input logic [255:0] r, input int bit_index);
     return r[200 + bit_index];
+  endfunction
+
+  function automatic bit rec_extra(input logic [255:0] r, input int bit_index);
+    return r[237 + bit_index];
   endfunction
 
   function automatic string op_text(input logic [255:0] r);
@@ -1174,7 +1185,11 @@ module iringa_dmc_tb;
             mark_result = MARK_PENDING;
             mark_ns = $realtime;
             mark_count++;
-            if (rec_flag(r, FL_HRESET)) mark_reset_in = int'(r[247:240]);
+            if (rec_flag(r, FL_HRESET)) begin
+              mark_reset_in = int'(r[247:240]);
+              mark_reset_between = rec_extra(r, EX_HRESET_BETWEEN_EDGES);
+              mark_reset_data = r[63:32];
+            end
           end
           ahb_hwdata <= rec_kind(r) == OP_WRITE ? r[31:0] : (ahb_quiet ? ahb_hwdata : draw(PORT_AHB));
         end
@@ -1199,13 +1214,39 @@ module iringa_dmc_tb;
     hready_from_ours <= dp_ours;
   endtask
 
+  // Assert hresetn between edges, as the master enters reset and drives IDLE with its own HWDATA
+  task automatic fabric_reset_between_edges(input logic [31:0] reset_data);
+    #(HRESET_SKEW_NS);
+    hresetn <= 1'b0;
+    hreset_left = 4;
+    ap_kind = AP_NONE;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= reset_data;
+  endtask
+
+  // Check the slave's outputs as soon as hresetn falls
+  always @(negedge hresetn) begin
+    if (fabric_was_up) begin
+      #0.2;
+      n_hreset_checks++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("AHB slave drives HREADYOUT %b HRESP %b 0.2 ns after hresetn fell, before the next hclk edge",
+                       ahb_hreadyout, ahb_hresp));
+    end
+  end
+
   always @(posedge hclk) begin
     hcycle++;
     if (!hresetn) begin
       // The slave takes this edge as a reset edge
       hreset_edges++;
-      if (hreset_edges >= 2 && (s_hreadyout !== 1'b1 || s_hresp !== 1'b0))
-        fail($sformatf("AHB slave in reset drives HREADYOUT %b HRESP %b", s_hreadyout, s_hresp));
+      if (hreset_edges >= 2 || fabric_was_up) begin
+        n_hreset_checks++;
+        if (s_hreadyout !== 1'b1 || s_hresp !== 1'b0)
+          fail($sformatf("AHB slave in reset drives HREADYOUT %b HRESP %b in the cycle before reset edge %0d", s_hreadyout,
+                         s_hresp, hreset_edges));
+      end
       abort_ahb();
       if (hreset_left > 0) hreset_left--;
       if (hreset_left == 0) begin
@@ -1216,9 +1257,16 @@ module iringa_dmc_tb;
       end
     end else begin
       hreset_edges = 0;
+      fabric_was_up = 1'b1;
       ahb_edge();
       if (mark_reset_in >= 0) begin
-        if (mark_reset_in == 0) begin
+        if (mark_reset_in == 0 && mark_reset_between) begin
+          fork
+            fabric_reset_between_edges(mark_reset_data);
+          join_none
+          $display("bench: fabric reset %0.1f ns after the marked transfer, which is %s, HWDATA then 0x%08h",
+                   $realtime + HRESET_SKEW_NS - mark_ns, mark_state(), mark_reset_data);
+        end else if (mark_reset_in == 0) begin
           hreset_req = 4;
           $display("bench: fabric reset %0.1f ns after the marked transfer, which is %s", $realtime - mark_ns, mark_state());
         end
@@ -1415,6 +1463,7 @@ module iringa_dmc_tb;
     n_res_free = 0;
     n_res_held = 0;
     n_reset_checks = 0;
+    n_hreset_checks = 0;
     progress = 0;
     core_cycle = 0;
     hcycle = 0;
@@ -1433,7 +1482,10 @@ module iringa_dmc_tb;
     hreset_req = 0;
     hreset_edges = 0;
     mark_reset_in = -1;
+    mark_reset_between = 1'b0;
+    mark_reset_data = '0;
     mark_result = MARK_NONE;
+    fabric_was_up = 1'b0;
     mark_count = 0;
     wb_stop_after_first = 1'b0;
     wb_stopped = 1'b0;

@@ -38,6 +38,9 @@ FL_SEQUENTIAL = 1 << 6
 FL_HRESET = 1 << 7
 OKAY, ERROR, ANY = range(3)
 
+# Extra operation flags
+EX_HRESET_BETWEEN_EDGES = 1 << 1
+
 # Writeback record flags
 WB_CODED = 1 << 0
 WB_GROUP_START = 1 << 1
@@ -109,8 +112,8 @@ def memory_block(address):
 
 # A record is 256 bits, low end first: payload 96, gates on AHB operations, command beats, residual beats,
 # reads and blocks 16 each, delay 16, type 8, flags 8, register offset 16, operation 4, response 2, size 3,
-# burst 3, spare 3, aux 16. The gates of read and block records are limits that the bench checks.
-def record(kind, payload=0, gates=None, delay=0, flags=0, addr=0, op=0, resp=0, hsize=2, hburst=0, aux=0):
+# spare 1, burst 3, extra flags 3, aux 16. The gates of read and block records are limits that the bench checks.
+def record(kind, payload=0, gates=None, delay=0, flags=0, addr=0, op=0, resp=0, hsize=2, hburst=0, aux=0, extra=0):
     gates = gates or {}
     fields = [gates.get(name, 0) for name in ("ahb", "cmd", "res", "mrq", "wb")]
     for value in fields + [delay]:
@@ -120,7 +123,7 @@ def record(kind, payload=0, gates=None, delay=0, flags=0, addr=0, op=0, resp=0, 
     for index, value in enumerate(fields):
         word |= value << (96 + 16 * index)
     word |= delay << 176 | kind << 192 | flags << 200 | (addr & 0xFFFF) << 208 | op << 224 | resp << 228
-    word |= hsize << 230 | hburst << 234 | aux << 240
+    word |= hsize << 230 | hburst << 234 | (extra & 7) << 237 | aux << 240
     return f"{word:064x}"
 
 
@@ -334,11 +337,12 @@ class Segment:
     # AHB stream
 
     def op(self, kind, addr, wdata=0, expect=0, mask=MASK32, resp=OKAY, flags=0, hsize=2, hburst=0, aux=0,
-           delay=0, ordered=False, barrier=False, **gates):
+           delay=0, ordered=False, barrier=False, extra=0, **gates):
         if ordered:
             gates["cmd"] = max(gates.get("cmd", 0), self.n_cmd)
         payload = (mask & MASK32) << 64 | (expect & MASK32) << 32 | (wdata & MASK32)
-        self.records.append(record(REC_AHB, payload, gates, delay, flags, addr, kind, resp, hsize, hburst, aux))
+        self.records.append(record(REC_AHB, payload, gates, delay, flags, addr, kind, resp, hsize, hburst, aux,
+                                   extra))
         self.n_ahb += 1
         if barrier:
             self.cmd_after_ahb = self.n_ahb
@@ -362,6 +366,11 @@ class Segment:
 
     def engine_read(self, **kw):
         return self.op(OP_ENGINE, ENGINE, **kw)
+
+    def reset_write(self, addr, value, edge=0, reset_data=0x3F0F, **kw):
+        """Write cut by hresetn falling 1 ns after an edge of its data phase, the master then driving reset_data"""
+        return self.op(OP_WRITE, addr, value, reset_data, resp=ANY, flags=FL_MARK | FL_HRESET, aux=edge,
+                       extra=EX_HRESET_BETWEEN_EDGES, **kw)
 
     def wait_idle(self, **kw):
         """Poll ENGINE until idle with every block of the segment so far counted"""
@@ -824,6 +833,41 @@ def table_user(rng, geometry, kx, cbp=0):
     return [dmc.macroblock_beat(mb_x, mb_y, cbp, 0, FRAME, 2)] + vectors
 
 
+def table_after_reset_write(seg, rng, geometry, kx, register):
+    """Cut a TBL_SELECT or TBL_DATA_LO write by hresetn, then send TBL_DATA_HI with no new TBL_SELECT"""
+    case = seg.case
+    word, above = 4 * kx + 2, 4 * kx + 1
+    old_words = list(case.table)
+    value = case.table[word] ^ 0x0006_0005_0004_0003
+    alternative = list(case.table)
+    gates = {"cmd": seg.n_cmd, "mrq": seg.reads}
+    if register == TBL_SELECT:
+        seg.select(above, **gates)
+        seg.reset_write(TBL_SELECT, word << 8 | 0xF)
+        seg.delay(10)
+        seg.read(TBL_SELECT, word << 8 | 0xF, wdata=above << 8 | 0xF, flags=FL_ALTERNATE)
+        seg.op(OP_WRITE, TBL_DATA_LO, value & MASK32)
+        alternative[above] = value
+    else:
+        old_low = case.table[word] & MASK32
+        seg.select(word, **gates)
+        seg.op(OP_WRITE, TBL_DATA_LO, old_low)
+        seg.reset_write(TBL_DATA_LO, value & MASK32)
+        seg.delay(10)
+        seg.read(TBL_DATA_LO, value & MASK32, wdata=old_low, flags=FL_ALTERNATE)
+        alternative[word] = value >> 32 << 32 | old_low
+    seg.op(OP_WRITE, TBL_DATA_HI, value >> 32, barrier=True)
+    seg.set_table(word, value)
+    seg.open_group(alternative)
+    for _ in range(2):
+        seg.macroblock(table_user(rng, geometry, kx))
+    seg.close_group()
+
+    # Write back every word that the cut write may have reached, the one that HWDATA in reset names included
+    for index in (word, above, 0x3F):
+        seg.restore_word(index, old_words[index])
+
+
 def case_sweep(fabric_points=14, core_register_points=10, core_table_points=16):
     case = Case("sweep", 15, 800)
     rng = case.rng
@@ -860,6 +904,25 @@ def case_sweep(fabric_points=14, core_register_points=10, core_table_points=16):
         seg.macroblock(table_user(rng, geometry, kx))
         seg.close_group()
         seg.restore_word(word, old_words[word])
+    seg.wait_idle()
+
+    # Fabric reset falling 1 ns after the edge that takes an unmapped write, then after its second ERROR edge
+    for edge in (0, 1):
+        seg.reset_write(0x200, rng.getrandbits(32), edge, ordered=True)
+        seg.delay(10)
+        seg.read(ID, ID_VALUE)
+
+    # Fabric reset falling in the data phase of TBL_SELECT and TBL_DATA_LO writes
+    seg.op(OP_WRITE, TBL_SELECT, 0x0102, ordered=True)
+    seg.reset_write(TBL_SELECT, 0x0304)
+    seg.delay(10)
+    seg.read(TBL_SELECT, 0x0304, wdata=0x0102, flags=FL_ALTERNATE)
+    seg.op(OP_WRITE, TBL_DATA_LO, 0x0A0B_0C0D)
+    seg.reset_write(TBL_DATA_LO, 0x5060_7080)
+    seg.delay(10)
+    seg.read(TBL_DATA_LO, 0x5060_7080, wdata=0x0A0B_0C0D, flags=FL_ALTERNATE)
+    for register in (TBL_SELECT, TBL_DATA_LO):
+        table_after_reset_write(seg, rng, geometry, kx, register)
     seg.wait_idle()
 
     # Core reset in each part of a register write, then of a table write
