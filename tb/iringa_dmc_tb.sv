@@ -45,6 +45,7 @@ module iringa_dmc_tb;
 
   // Extra AHB operation flags
   localparam int EX_HRESET_BETWEEN_EDGES = 1;
+  localparam int EX_ENGINE_BUSY = 2;
 
   // Expected AHB responses
   localparam int RESP_OKAY = 0;
@@ -1056,7 +1057,7 @@ module iringa_dmc_tb;
   endtask
 
   // ENGINE against what the ports showed while the access ran
-  task automatic check_engine(input logic [31:0] data);
+  task automatic check_engine(input logic [31:0] data, input bit must_be_busy);
     int  count, low, high;
     real margin;
     count = int'(data[31:16]);
@@ -1068,7 +1069,11 @@ module iringa_dmc_tb;
     margin = 24.0 * period_ns;
     if (busy_prev && busy_since <= dp_ns) begin
       n_engine_busy++;
-      if (data[0]) fail("ENGINE reads idle while jobs were in flight during the whole access");
+      if (data[0])
+        fail($sformatf("ENGINE reads idle with %0d jobs not yet written back and %0d vector beats still to come during the whole access",
+                       jobs_accepted - blocks_written, vectors_left));
+    end else if (must_be_busy) begin
+      fail("ENGINE read meant for a busy engine found nothing in flight for the whole access");
     end
     if (!busy_prev && idle_since <= dp_ns - margin && last_command_ns <= dp_ns - margin) begin
       n_engine_idle++;
@@ -1109,7 +1114,7 @@ module iringa_dmc_tb;
       fail($sformatf("AHB %s completed with %0d blocks written back; the previous table word needs %0d", op_text(r),
                      wb_blocks, r[254:240]));
     if (!resp && kind == OP_READ) check_read(r, data);
-    if (!resp && kind == OP_ENGINE) check_engine(data);
+    if (!resp && kind == OP_ENGINE) check_engine(data, rec_extra(r, EX_ENGINE_BUSY));
     ahb_done++;
     progress++;
   endtask

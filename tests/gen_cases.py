@@ -40,6 +40,7 @@ OKAY, ERROR, ANY = range(3)
 
 # Extra operation flags
 EX_HRESET_BETWEEN_EDGES = 1 << 1
+EX_ENGINE_BUSY = 1 << 2
 
 # Writeback record flags
 WB_CODED = 1 << 0
@@ -364,8 +365,9 @@ class Segment:
     def delay(self, cycles, quiet=False, **kw):
         return self.op(OP_DELAY, 0, delay=cycles, flags=FL_QUIET if quiet else 0, **kw)
 
-    def engine_read(self, **kw):
-        return self.op(OP_ENGINE, ENGINE, **kw)
+    def engine_read(self, busy=False, **kw):
+        """Read ENGINE; busy=True says that the bench must see work in flight for the whole access"""
+        return self.op(OP_ENGINE, ENGINE, extra=EX_ENGINE_BUSY if busy else 0, **kw)
 
     def reset_write(self, addr, value, edge=0, reset_data=0x3F0F, **kw):
         """Write cut by hresetn falling 1 ns after an edge of its data phase, the master then driving reset_data"""
@@ -1122,6 +1124,14 @@ def case_review():
         seg.macroblock(zero_macroblock(rng, geometry, cbp=0x01))
         seg.feed_residuals(delay=gap, mrq=reads)
         seg.cmd_after_ahb = seg.wait_idle()
+
+    # ENGINE read while a macroblock beat waits for each of its vector beats, its residual already in
+    beats = frame_macroblock(rng, geometry, 2, cbp=0x3F)
+    seg.residuals_ahead([beats])
+    seg.command(beats[0])
+    for beat in beats[1:]:
+        seg.command(beat, ahb=seg.engine_read(busy=True, cmd=seg.n_cmd, wb=seg.jobs))
+    seg.cmd_after_ahb = seg.wait_idle()
 
     # Non-coded blocks after a residual slot wrap
     seg.profile(gate_cmd=seg.n_cmd, latency=(4, 30), res=(20, 4), wb=(10, 4))
