@@ -44,6 +44,7 @@ module iringa_dmc_tb;
   localparam int FL_HRESET = 7;
 
   // Extra AHB operation flags
+  localparam int EX_UNLESS_OKAY = 0;
   localparam int EX_HRESET_BETWEEN_EDGES = 1;
   localparam int EX_ENGINE_BUSY = 2;
 
@@ -57,6 +58,7 @@ module iringa_dmc_tb;
   localparam int WB_GROUP_START = 1;
   localparam int WB_GROUP_END = 2;
   localparam int WB_NEW_REQUIRED = 3;
+  localparam int WB_PER_BLOCK = 4;
 
   // Mark outcomes
   localparam int MARK_NONE = 0;
@@ -99,6 +101,7 @@ module iringa_dmc_tb;
   localparam int INFO_RESET_BLOCK = 3;
   localparam int INFO_RESET_OFFSET_PS = 4;
   localparam int INFO_TIMEOUT_US = 5;
+  localparam int INFO_RESET_FROM_END = 6;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -215,7 +218,7 @@ module iringa_dmc_tb;
   logic [31:0] mrq_hold_addr;
   logic [95:0] wb_hold_data;
   logic        wb_hold_last;
-  bit          cand_new, cand_old, group_open;
+  bit          cand_new, cand_old, group_open, group_required, group_per_block, group_failed;
   int          latency_min, latency_max, burst_size, burst_left;
   bit          wb_hold, mrq_hold, noise, quiet_on;
   bit          wb_stop_after_first, wb_stopped;
@@ -242,7 +245,7 @@ module iringa_dmc_tb;
   real         ap_ns;
   bit          ap_foreign_done;
   bit          dp_ours, dp_err1, dp_stale, dp_idle;
-  int          dp_op, dp_blocks;
+  int          dp_op, dp_blocks, dp_epoch;
   real         dp_ns;
   bit          fg_dp;
   int          fg_wait;
@@ -255,7 +258,7 @@ module iringa_dmc_tb;
   int          mark_reset_in, mark_result, mark_count;
   bit          mark_reset_between;
   logic [31:0] mark_reset_data;
-  real         mark_ns;
+  real         mark_ns, mark_end_ns;
   bit          fabric_was_up;
   longint      hcycle;
 
@@ -518,7 +521,6 @@ module iringa_dmc_tb;
     poll_gap = 0;
     poll_tries = 0;
     ap_foreign_done = 1'b0;
-    mark_result = MARK_NONE;
     window_first = info[INFO_WINDOW_FIRST];
     window_last = info[INFO_WINDOW_LAST];
     default_profile();
@@ -716,10 +718,13 @@ module iringa_dmc_tb;
     r = cases[wb_list[wb_beats]];
     if (r[200 + WB_GROUP_START]) begin
       group_open = 1'b1;
+      group_required = r[200 + WB_NEW_REQUIRED];
+      group_per_block = r[200 + WB_PER_BLOCK];
+      group_failed = 1'b0;
       cand_new = 1'b1;
       cand_old = 1'b1;
     end
-    if (!group_open) begin
+    if (!group_open || (group_per_block && wb_beats % 2 == 0)) begin
       cand_new = 1'b1;
       cand_old = 1'b1;
     end
@@ -738,10 +743,14 @@ module iringa_dmc_tb;
     end
     if (s_wb_last !== 1'(wb_beats % 2))
       fail($sformatf("writeback block %0d beat %0d: wb_last %b", wb_beats / 2, wb_beats % 2, s_wb_last));
-    if (r[200 + WB_GROUP_END]) begin
-      if (r[200 + WB_NEW_REQUIRED] && mark_result == MARK_OKAY && !cand_new)
+
+    // Hold each block of a group to the new word once its write has ended with OKAY
+    if (group_open && wb_beats % 2 == 1) begin
+      if (group_required && mark_result == MARK_OKAY && !cand_new && cand_old && !group_failed) begin
         fail($sformatf("block %0d used the old table word although its write had completed with OKAY", wb_beats / 2));
-      group_open = 1'b0;
+        group_failed = 1'b1;
+      end
+      if (r[200 + WB_GROUP_END]) group_open = 1'b0;
     end
 
     // Count the beat
@@ -1025,6 +1034,18 @@ module iringa_dmc_tb;
       present_idle();
       return;
     end
+    if (rec_extra(r, EX_UNLESS_OKAY)) begin
+      if (mark_result == MARK_OKAY) begin
+        $display("bench: AHB %s left out, as the marked transfer ended with OKAY", op_text(r));
+        ahb_pos++;
+        ahb_done++;
+        stream_armed[ST_AHB] = 1'b0;
+        progress++;
+        present_idle();
+        return;
+      end
+      $display("bench: AHB %s repeated, as the marked transfer is %s", op_text(r), mark_state());
+    end
     if (rec_kind(r) == OP_DELAY) begin
       quiet_on = 1'b0;
       ahb_pos++;
@@ -1088,7 +1109,13 @@ module iringa_dmc_tb;
     r = cases[dp_op];
     kind = rec_kind(r);
     want = rec_resp(r);
-    if (rec_flag(r, FL_MARK)) mark_result = resp ? MARK_ERROR : MARK_OKAY;
+    if (rec_flag(r, FL_MARK)) begin
+      mark_result = resp ? MARK_ERROR : MARK_OKAY;
+      mark_end_ns = $realtime;
+    end
+
+    // Keep only the outcome of a transfer whose segment a core reset has stopped
+    if (dp_epoch != ahb_epoch) return;
     if (kind == OP_POLL) begin
       if (!resp && (data & r[95:64]) == (r[63:32] & r[95:64])) begin
         ahb_pos++;
@@ -1111,8 +1138,8 @@ module iringa_dmc_tb;
     if (want != RESP_ANY && int'(resp) != want)
       fail($sformatf("AHB %s: %s response, expected %s", op_text(r), resp ? "ERROR" : "OKAY", want == RESP_OKAY ? "OKAY" : "ERROR"));
     if (!resp && kind == OP_WRITE && r[255] && wb_blocks < int'(r[254:240]))
-      fail($sformatf("AHB %s completed with %0d blocks written back; the previous table word needs %0d", op_text(r),
-                     wb_blocks, r[254:240]));
+      fail($sformatf("AHB %s completed with %0d blocks written back, before the %0d that its table words wait for",
+                     op_text(r), wb_blocks, r[254:240]));
     if (!resp && kind == OP_READ) check_read(r, data);
     if (!resp && kind == OP_ENGINE) check_engine(data, rec_extra(r, EX_ENGINE_BUSY));
     ahb_done++;
@@ -1124,7 +1151,10 @@ module iringa_dmc_tb;
     logic [255:0] r;
     if (dp_ours && !dp_stale) begin
       r = cases[dp_op];
-      if (rec_flag(r, FL_MARK)) mark_result = MARK_ABORTED;
+      if (rec_flag(r, FL_MARK)) begin
+        mark_result = MARK_ABORTED;
+        mark_end_ns = $realtime;
+      end
       if (rec_kind(r) != OP_POLL) begin
         ahb_done++;
         progress++;
@@ -1179,6 +1209,7 @@ module iringa_dmc_tb;
           dp_op = ap_op;
           dp_err1 = 1'b0;
           dp_stale = ap_epoch != ahb_epoch;
+          dp_epoch = ap_epoch;
           dp_ns = ap_ns;
           dp_blocks = ap_blocks;
           ap_foreign_done = 1'b0;
@@ -1423,17 +1454,27 @@ module iringa_dmc_tb;
 
   // Register-crossing handshakes cut by resets
   task automatic scenario_sweep();
-    real offset;
+    real offset, from_ns;
     int  marks;
+    bit  from_end;
     wait_segment();
     for (int s = 1; s + 1 < segment_count; s += 2) begin
       marks = mark_count;
       start_segment(s);
       offset = real'(info[INFO_RESET_OFFSET_PS]) / 1000.0;
+      from_end = info[INFO_RESET_FROM_END] != 0;
+
+      // Time the reset from the start of the marked transfer, or from its end
       wait (mark_count != marks);
-      if ($realtime < mark_ns + offset) #(mark_ns + offset - $realtime);
+      from_ns = mark_ns;
+      if (from_end) begin
+        wait (mark_result != MARK_PENDING);
+        from_ns = mark_end_ns;
+      end
+      if ($realtime < from_ns + offset) #(from_ns + offset - $realtime);
       core_rst_n = 1'b0;
-      $display("bench: core reset %0.3f ns after the marked transfer, which is %s", $realtime - mark_ns, mark_state());
+      $display("bench: core reset %0.3f ns after the %s of the marked transfer, which is %s", $realtime - from_ns,
+               from_end ? "end" : "start", mark_state());
       abort_segment();
       #40.0;
       core_rst_n = 1'b1;
@@ -1490,6 +1531,7 @@ module iringa_dmc_tb;
     mark_reset_between = 1'b0;
     mark_reset_data = '0;
     mark_result = MARK_NONE;
+    mark_end_ns = 0.0;
     fabric_was_up = 1'b0;
     mark_count = 0;
     wb_stop_after_first = 1'b0;

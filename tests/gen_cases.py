@@ -39,6 +39,7 @@ FL_HRESET = 1 << 7
 OKAY, ERROR, ANY = range(3)
 
 # Extra operation flags
+EX_UNLESS_OKAY = 1 << 0
 EX_HRESET_BETWEEN_EDGES = 1 << 1
 EX_ENGINE_BUSY = 1 << 2
 
@@ -47,6 +48,7 @@ WB_CODED = 1 << 0
 WB_GROUP_START = 1 << 1
 WB_GROUP_END = 1 << 2
 WB_NEW_REQUIRED = 1 << 3
+WB_PER_BLOCK = 1 << 4
 
 # Configuration parameters
 STALL_PORTS = {"cmd": 0, "res": 1, "mrq": 2, "wb": 3, "mrd": 4}
@@ -68,6 +70,7 @@ INFO_WINDOW_LAST = 2
 INFO_RESET_BLOCK = 3
 INFO_RESET_OFFSET_PS = 4
 INFO_TIMEOUT_US = 5
+INFO_RESET_FROM_END = 6
 
 # Registers
 ID = 0x000
@@ -167,7 +170,7 @@ class Segment:
         self.engine = dmc.Engine(case.table, memory_block)
         self.alternate = None
         self.group_first = None
-        self.group_new_required = False
+        self.group_flags = 0
         self.group_ends = []
         self.n_cmd = self.n_res = self.n_ahb = 0
         self.cmd_after_ahb = 0
@@ -280,9 +283,9 @@ class Segment:
             for beat in range(2):
                 flags = WB_CODED if job.coded else 0
                 if self.group_first is not None and index == self.group_first and beat == 0:
-                    flags |= WB_GROUP_START
+                    flags |= WB_GROUP_START | self.group_flags
                 if beat == 1 and index in self.group_ends:
-                    flags |= WB_GROUP_END | (WB_NEW_REQUIRED if self.group_new_required else 0)
+                    flags |= WB_GROUP_END
                 self.records.append(record(REC_WB, beats[beat], gates if beat == 0 else {}, 0, flags))
                 if others[beat] != beats[beat]:
                     self.records.append(record(REC_WB_ALT, others[beat]))
@@ -416,12 +419,16 @@ class Segment:
 
     # Alternative results for a table write that may or may not land
 
-    def open_group(self, old_words, new_required=False):
+    def open_group(self, old_words, new_required=False, per_block=False):
+        """Accept the old words as well, unless new_required and the marked write ended OKAY
+
+        per_block lets each block choose, for a word that may have reached only some lanes.
+        """
         self.flush()
         self.alternate = copy.deepcopy(self.engine)
         self.alternate.table = dmc.ShiftTable(old_words)
         self.group_first = self.jobs
-        self.group_new_required = new_required
+        self.group_flags = (WB_NEW_REQUIRED if new_required else 0) | (WB_PER_BLOCK if per_block else 0)
 
     def close_group(self):
         self.feed_residuals()
@@ -835,6 +842,12 @@ def table_user(rng, geometry, kx, cbp=0):
     return [dmc.macroblock_beat(mb_x, mb_y, cbp, 0, FRAME, 2)] + vectors
 
 
+def forward_user(rng, geometry, kx):
+    """Frame macroblock with one forward vector, mv_x = kx, so that every luma job uses U(kx)"""
+    mb_x, mb_y = geometry.position(rng)
+    return [dmc.macroblock_beat(mb_x, mb_y, 0, 0, FRAME, 1), dmc.vector_beat(0, 0, 0, kx, 16 * rng.randint(-2, 2))]
+
+
 def table_after_reset_write(seg, rng, geometry, kx, register):
     """Cut a TBL_SELECT or TBL_DATA_LO write by hresetn, then send TBL_DATA_HI with no new TBL_SELECT"""
     case = seg.case
@@ -870,7 +883,7 @@ def table_after_reset_write(seg, rng, geometry, kx, register):
         seg.restore_word(index, old_words[index])
 
 
-def case_sweep(fabric_points=14, core_register_points=10, core_table_points=16):
+def case_sweep(fabric_points=14, core_register_points=10, core_table_points=16, settled_points=12):
     case = Case("sweep", 15, 800)
     rng = case.rng
     geometry = Geometry(48, 36)
@@ -927,12 +940,15 @@ def case_sweep(fabric_points=14, core_register_points=10, core_table_points=16):
         table_after_reset_write(seg, rng, geometry, kx, register)
     seg.wait_idle()
 
-    # Core reset in each part of a register write, then of a table write
-    points = [("register", 1.3 + 9.7 * n) for n in range(core_register_points)]
-    points += [("table", 0.4 + 6.1 * n) for n in range(core_table_points)]
-    for target, offset_ns in points:
+    # Core reset in each part of a register write, in each part of a table write, and in the cycles after a
+    # table write has ended with OKAY while the lanes were idle
+    points = [("register", 1.3 + 9.7 * n, False) for n in range(core_register_points)]
+    points += [("table", 0.4 + 6.1 * n, False) for n in range(core_table_points)]
+    points += [("table", 0.3 + 1.9 * n, True) for n in range(settled_points)]
+    for target, offset_ns, from_end in points:
         seg = case.segment()
         seg.info(INFO_RESET_OFFSET_PS, int(offset_ns * 1000))
+        seg.info(INFO_RESET_FROM_END, int(from_end))
         seg.poll(STATUS, 0, 1)
         if target == "register":
             seg.op(OP_WRITE, PIC_STRIDE, 0x5A, resp=ANY, flags=FL_MARK)
@@ -961,12 +977,53 @@ def case_sweep(fabric_points=14, core_register_points=10, core_table_points=16):
             new_words = list(case.table)
             new_words[word] = case.table[word] ^ 0x0100_0200_0300_0400
             seg.set_table(word, new_words[word])
-            seg.open_group(old_words)
+            seg.open_group(old_words, new_required=True, per_block=True)
             seg.macroblock(table_user(rng, geometry, kx))
             seg.close_group()
             seg.restore_word(word, old_words[word])
         seg.macroblock(table_user(rng, geometry, kx, cbp=0x21))
         seg.wait_idle()
+
+    # Core reset 2 us after a table word that waits for lanes whose jobs the writeback port holds
+    busy_kx = 5
+    busy_word = 4 * busy_kx + 1
+    new = case.table[busy_word] ^ 0x0100_0200_0300_0400
+    seg = case.segment()
+    seg.info(INFO_RESET_OFFSET_PS, 2_000_000)
+    seg.config(CF_WB_HOLD, 1)
+    seg.profile(latency=(8, 16))
+    seg.poll(STATUS, 0, 1)
+    seg.write(TBL_VALID, 0xF, model=False)
+    seg.registers(48, bases)
+    seg.picture(FRAME_PICTURE)
+    for _ in range(8):
+        seg.macroblock(random_macroblock(rng, geometry, FRAME_PICTURE, None))
+        seg.feed_residuals()
+    seg.delay(1250, ordered=True)
+    seg.op(OP_WRITE, TBL_SELECT, busy_word << 8 | 0xF)
+    case.select = busy_word << 8 | 0xF
+    seg.op(OP_WRITE, TBL_DATA_LO, new & MASK32)
+    case.data_lo = new & MASK32
+    seg.op(OP_WRITE, TBL_DATA_HI, new >> 32, resp=ANY, flags=FL_MARK)
+
+    # Send the word again unless it ended OKAY, then hold every block to it
+    seg = case.segment()
+    seg.profile(latency=(8, 16))
+    seg.poll(STATUS, 0, 1)
+    seg.read(TBL_SELECT, case.select)
+    seg.read(TBL_DATA_LO, case.data_lo)
+    seg.op(OP_WRITE, TBL_DATA_HI, new >> 32, flags=FL_MARK, extra=EX_UNLESS_OKAY)
+    seg.write(TBL_VALID, 0xF, model=False)
+    seg.registers(48, bases)
+    seg.picture(FRAME_PICTURE)
+    old_words = list(case.table)
+    seg.set_table(busy_word, new)
+    seg.open_group(old_words, new_required=True)
+    for _ in range(4):
+        seg.macroblock(forward_user(rng, geometry, busy_kx))
+    seg.close_group()
+    seg.restore_word(busy_word, old_words[busy_word])
+    seg.wait_idle()
     return case
 
 
@@ -999,26 +1056,28 @@ def case_table():
     seg.read(TBL_VALID, 0xF)
 
     # A word in use rewritten while its jobs wait in the collector
+    # Release the writeback port while the first TBL_DATA_HI waits, since a table write ends only once its word
+    # has landed.
     seg.config(CF_WB_HOLD, 1, cmd=seg.n_cmd)
     for _ in range(5):
         seg.macroblock(table_user(rng, geometry, kx, cbp=rng.randrange(64)))
         seg.feed_residuals()
-    first = seg.table_write(word, case.table[word] ^ 0x0020_0000_0000_0004)
+    first = seg.table_write(word, case.table[word] ^ 0x0020_0000_0000_0004, aux=1 << 15 | seg.jobs)
     seg.table_write(word, case.table[word], aux=1 << 15 | seg.jobs)
     for _ in range(5):
         seg.macroblock(table_user(rng, geometry, kx, cbp=rng.randrange(64)))
         seg.feed_residuals()
-    seg.config(CF_WB_HOLD, 0, 300, ahb=first)
+    seg.config(CF_WB_HOLD, 0, 300, ahb=first - 1)
 
     # A word in use rewritten while a lane waits for its reference blocks
     for _ in range(4):
         seg.macroblock(table_user(rng, geometry, kx))
     seg.config(CF_MRD_HOLD_FROM, seg.reads - 3, cmd=seg.n_cmd - 3)
-    second = seg.table_write(word, case.table[word] ^ 0x0000_0040_0100_0000)
+    second = seg.table_write(word, case.table[word] ^ 0x0000_0040_0100_0000, aux=1 << 15 | seg.jobs)
     for _ in range(4):
         seg.macroblock(table_user(rng, geometry, kx, cbp=rng.randrange(64)))
         seg.feed_residuals()
-    seg.config(CF_MRD_HOLD_FROM, NO_HOLD, 200, ahb=second)
+    seg.config(CF_MRD_HOLD_FROM, NO_HOLD, 200, ahb=second - 1)
 
     # Lane masks: a wrong word in a lane that gets no jobs changes nothing
     correct = case.table[word]
