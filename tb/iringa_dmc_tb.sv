@@ -9,6 +9,7 @@ module iringa_dmc_tb;
   localparam int SEGMENT_MAX = 256;
   localparam int QUEUE_MAX = 4096;
   localparam int FAIL_LIMIT = 10;
+  localparam real HRESET_SKEW_NS = 1.0;
   localparam int SETTLE_CYCLES = 8;
   localparam int BYPASS_CYCLES = 2;
   localparam int STALL_WATCHDOG = 40000;
@@ -42,6 +43,11 @@ module iringa_dmc_tb;
   localparam int FL_SEQUENTIAL = 6;
   localparam int FL_HRESET = 7;
 
+  // Extra AHB operation flags
+  localparam int EX_UNLESS_OKAY = 0;
+  localparam int EX_HRESET_BETWEEN_EDGES = 1;
+  localparam int EX_ENGINE_BUSY = 2;
+
   // Expected AHB responses
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
@@ -52,6 +58,7 @@ module iringa_dmc_tb;
   localparam int WB_GROUP_START = 1;
   localparam int WB_GROUP_END = 2;
   localparam int WB_NEW_REQUIRED = 3;
+  localparam int WB_PER_BLOCK = 4;
 
   // Mark outcomes
   localparam int MARK_NONE = 0;
@@ -94,6 +101,7 @@ module iringa_dmc_tb;
   localparam int INFO_RESET_BLOCK = 3;
   localparam int INFO_RESET_OFFSET_PS = 4;
   localparam int INFO_TIMEOUT_US = 5;
+  localparam int INFO_RESET_FROM_END = 6;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -151,10 +159,11 @@ module iringa_dmc_tb;
   real         period_ns;
   real         timeout_us;
   int          fail_count;
+  int          fail_limit;
   int          test_mode_arg;
 
   // Checks made, for the closing summary
-  int n_beats, n_reads, n_ops, n_engine_busy, n_engine_idle, n_res_free, n_res_held, n_reset_checks;
+  int n_beats, n_reads, n_ops, n_engine_busy, n_engine_idle, n_res_free, n_res_held, n_reset_checks, n_hreset_checks;
 
   // Case data
   logic [255:0] cases [CASE_MAX];
@@ -209,7 +218,7 @@ module iringa_dmc_tb;
   logic [31:0] mrq_hold_addr;
   logic [95:0] wb_hold_data;
   logic        wb_hold_last;
-  bit          cand_new, cand_old, group_open;
+  bit          cand_new, cand_old, group_open, group_required, group_per_block, group_failed;
   int          latency_min, latency_max, burst_size, burst_left;
   bit          wb_hold, mrq_hold, noise, quiet_on;
   bit          wb_stop_after_first, wb_stopped;
@@ -236,7 +245,7 @@ module iringa_dmc_tb;
   real         ap_ns;
   bit          ap_foreign_done;
   bit          dp_ours, dp_err1, dp_stale, dp_idle;
-  int          dp_op, dp_blocks;
+  int          dp_op, dp_blocks, dp_epoch;
   real         dp_ns;
   bit          fg_dp;
   int          fg_wait;
@@ -247,7 +256,10 @@ module iringa_dmc_tb;
   int          poll_gap, poll_tries;
   int          hreset_left, hreset_req, hreset_edges;
   int          mark_reset_in, mark_result, mark_count;
-  real         mark_ns;
+  bit          mark_reset_between;
+  logic [31:0] mark_reset_data;
+  real         mark_ns, mark_end_ns;
+  bit          fabric_was_up;
   longint      hcycle;
 
   assign ahb_hready = hready_from_ours ? ahb_hreadyout : fg_ready;
@@ -257,7 +269,7 @@ module iringa_dmc_tb;
   task automatic fail(input string message);
     fail_count++;
     $display("BENCH FAIL at %t: %s", $realtime, message);
-    if (fail_count >= FAIL_LIMIT) begin
+    if (fail_limit > 0 && fail_count >= fail_limit) begin
       $display("BENCH FAIL: stopping after %0d failures", fail_count);
       $finish;
     end
@@ -266,8 +278,8 @@ module iringa_dmc_tb;
   task automatic finish_bench();
     $display("bench: checked %0d writeback beats, %0d read addresses, %0d AHB responses, ENGINE busy %0d and idle %0d times",
              n_beats, n_reads, n_ops, n_engine_busy, n_engine_idle);
-    $display("bench: checked res_ready free %0d and held %0d times, reset outputs %0d times", n_res_free, n_res_held,
-             n_reset_checks);
+    $display("bench: checked res_ready free %0d and held %0d times, core reset outputs %0d times, AHB outputs in reset %0d times",
+             n_res_free, n_res_held, n_reset_checks, n_hreset_checks);
     if (fail_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", fail_count);
     $finish;
@@ -358,6 +370,10 @@ module iringa_dmc_tb;
 
   function automatic bit rec_flag(input logic [255:0] r, input int bit_index);
     return r[200 + bit_index];
+  endfunction
+
+  function automatic bit rec_extra(input logic [255:0] r, input int bit_index);
+    return r[237 + bit_index];
   endfunction
 
   function automatic string op_text(input logic [255:0] r);
@@ -505,7 +521,6 @@ module iringa_dmc_tb;
     poll_gap = 0;
     poll_tries = 0;
     ap_foreign_done = 1'b0;
-    mark_result = MARK_NONE;
     window_first = info[INFO_WINDOW_FIRST];
     window_last = info[INFO_WINDOW_LAST];
     default_profile();
@@ -703,10 +718,13 @@ module iringa_dmc_tb;
     r = cases[wb_list[wb_beats]];
     if (r[200 + WB_GROUP_START]) begin
       group_open = 1'b1;
+      group_required = r[200 + WB_NEW_REQUIRED];
+      group_per_block = r[200 + WB_PER_BLOCK];
+      group_failed = 1'b0;
       cand_new = 1'b1;
       cand_old = 1'b1;
     end
-    if (!group_open) begin
+    if (!group_open || (group_per_block && wb_beats % 2 == 0)) begin
       cand_new = 1'b1;
       cand_old = 1'b1;
     end
@@ -715,15 +733,24 @@ module iringa_dmc_tb;
     if (!((cand_new && match_new) || (cand_old && match_old))) begin
       fail($sformatf("writeback block %0d beat %0d: %024h, expected %024h%s", wb_beats / 2, wb_beats % 2, s_wb_data, r[95:0],
                      r[95:0] != wb_alt[wb_beats] ? $sformatf(" or %024h", wb_alt[wb_beats]) : ""));
+
+      // Judge the next beats afresh, so that one bad block is reported once
+      cand_new = 1'b1;
+      cand_old = 1'b1;
+    end else begin
+      cand_new = cand_new && match_new;
+      cand_old = cand_old && match_old;
     end
-    cand_new = cand_new && match_new;
-    cand_old = cand_old && match_old;
     if (s_wb_last !== 1'(wb_beats % 2))
       fail($sformatf("writeback block %0d beat %0d: wb_last %b", wb_beats / 2, wb_beats % 2, s_wb_last));
-    if (r[200 + WB_GROUP_END]) begin
-      if (r[200 + WB_NEW_REQUIRED] && mark_result == MARK_OKAY && !cand_new)
+
+    // Hold each block of a group to the new word once its write has ended with OKAY
+    if (group_open && wb_beats % 2 == 1) begin
+      if (group_required && mark_result == MARK_OKAY && !cand_new && cand_old && !group_failed) begin
         fail($sformatf("block %0d used the old table word although its write had completed with OKAY", wb_beats / 2));
-      group_open = 1'b0;
+        group_failed = 1'b1;
+      end
+      if (r[200 + WB_GROUP_END]) group_open = 1'b0;
     end
 
     // Count the beat
@@ -1007,6 +1034,18 @@ module iringa_dmc_tb;
       present_idle();
       return;
     end
+    if (rec_extra(r, EX_UNLESS_OKAY)) begin
+      if (mark_result == MARK_OKAY) begin
+        $display("bench: AHB %s left out, as the marked transfer ended with OKAY", op_text(r));
+        ahb_pos++;
+        ahb_done++;
+        stream_armed[ST_AHB] = 1'b0;
+        progress++;
+        present_idle();
+        return;
+      end
+      $display("bench: AHB %s repeated, as the marked transfer is %s", op_text(r), mark_state());
+    end
     if (rec_kind(r) == OP_DELAY) begin
       quiet_on = 1'b0;
       ahb_pos++;
@@ -1039,7 +1078,7 @@ module iringa_dmc_tb;
   endtask
 
   // ENGINE against what the ports showed while the access ran
-  task automatic check_engine(input logic [31:0] data);
+  task automatic check_engine(input logic [31:0] data, input bit must_be_busy);
     int  count, low, high;
     real margin;
     count = int'(data[31:16]);
@@ -1051,7 +1090,11 @@ module iringa_dmc_tb;
     margin = 24.0 * period_ns;
     if (busy_prev && busy_since <= dp_ns) begin
       n_engine_busy++;
-      if (data[0]) fail("ENGINE reads idle while jobs were in flight during the whole access");
+      if (data[0])
+        fail($sformatf("ENGINE reads idle with %0d jobs not yet written back and %0d vector beats still to come during the whole access",
+                       jobs_accepted - blocks_written, vectors_left));
+    end else if (must_be_busy) begin
+      fail("ENGINE read meant for a busy engine found nothing in flight for the whole access");
     end
     if (!busy_prev && idle_since <= dp_ns - margin && last_command_ns <= dp_ns - margin) begin
       n_engine_idle++;
@@ -1066,7 +1109,13 @@ module iringa_dmc_tb;
     r = cases[dp_op];
     kind = rec_kind(r);
     want = rec_resp(r);
-    if (rec_flag(r, FL_MARK)) mark_result = resp ? MARK_ERROR : MARK_OKAY;
+    if (rec_flag(r, FL_MARK)) begin
+      mark_result = resp ? MARK_ERROR : MARK_OKAY;
+      mark_end_ns = $realtime;
+    end
+
+    // Keep only the outcome of a transfer whose segment a core reset has stopped
+    if (dp_epoch != ahb_epoch) return;
     if (kind == OP_POLL) begin
       if (!resp && (data & r[95:64]) == (r[63:32] & r[95:64])) begin
         ahb_pos++;
@@ -1089,10 +1138,10 @@ module iringa_dmc_tb;
     if (want != RESP_ANY && int'(resp) != want)
       fail($sformatf("AHB %s: %s response, expected %s", op_text(r), resp ? "ERROR" : "OKAY", want == RESP_OKAY ? "OKAY" : "ERROR"));
     if (!resp && kind == OP_WRITE && r[255] && wb_blocks < int'(r[254:240]))
-      fail($sformatf("AHB %s completed with %0d blocks written back; the previous table word needs %0d", op_text(r),
-                     wb_blocks, r[254:240]));
+      fail($sformatf("AHB %s completed with %0d blocks written back, before the %0d that its table words wait for",
+                     op_text(r), wb_blocks, r[254:240]));
     if (!resp && kind == OP_READ) check_read(r, data);
-    if (!resp && kind == OP_ENGINE) check_engine(data);
+    if (!resp && kind == OP_ENGINE) check_engine(data, rec_extra(r, EX_ENGINE_BUSY));
     ahb_done++;
     progress++;
   endtask
@@ -1102,7 +1151,10 @@ module iringa_dmc_tb;
     logic [255:0] r;
     if (dp_ours && !dp_stale) begin
       r = cases[dp_op];
-      if (rec_flag(r, FL_MARK)) mark_result = MARK_ABORTED;
+      if (rec_flag(r, FL_MARK)) begin
+        mark_result = MARK_ABORTED;
+        mark_end_ns = $realtime;
+      end
       if (rec_kind(r) != OP_POLL) begin
         ahb_done++;
         progress++;
@@ -1157,6 +1209,7 @@ module iringa_dmc_tb;
           dp_op = ap_op;
           dp_err1 = 1'b0;
           dp_stale = ap_epoch != ahb_epoch;
+          dp_epoch = ap_epoch;
           dp_ns = ap_ns;
           dp_blocks = ap_blocks;
           ap_foreign_done = 1'b0;
@@ -1168,7 +1221,11 @@ module iringa_dmc_tb;
             mark_result = MARK_PENDING;
             mark_ns = $realtime;
             mark_count++;
-            if (rec_flag(r, FL_HRESET)) mark_reset_in = int'(r[247:240]);
+            if (rec_flag(r, FL_HRESET)) begin
+              mark_reset_in = int'(r[247:240]);
+              mark_reset_between = rec_extra(r, EX_HRESET_BETWEEN_EDGES);
+              mark_reset_data = r[63:32];
+            end
           end
           ahb_hwdata <= rec_kind(r) == OP_WRITE ? r[31:0] : (ahb_quiet ? ahb_hwdata : draw(PORT_AHB));
         end
@@ -1193,13 +1250,39 @@ module iringa_dmc_tb;
     hready_from_ours <= dp_ours;
   endtask
 
+  // Assert hresetn between edges, as the master enters reset and drives IDLE with its own HWDATA
+  task automatic fabric_reset_between_edges(input logic [31:0] reset_data);
+    #(HRESET_SKEW_NS);
+    hresetn <= 1'b0;
+    hreset_left = 4;
+    ap_kind = AP_NONE;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= reset_data;
+  endtask
+
+  // Check the slave's outputs as soon as hresetn falls
+  always @(negedge hresetn) begin
+    if (fabric_was_up) begin
+      #0.2;
+      n_hreset_checks++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("AHB slave drives HREADYOUT %b HRESP %b 0.2 ns after hresetn fell, before the next hclk edge",
+                       ahb_hreadyout, ahb_hresp));
+    end
+  end
+
   always @(posedge hclk) begin
     hcycle++;
     if (!hresetn) begin
       // The slave takes this edge as a reset edge
       hreset_edges++;
-      if (hreset_edges >= 2 && (s_hreadyout !== 1'b1 || s_hresp !== 1'b0))
-        fail($sformatf("AHB slave in reset drives HREADYOUT %b HRESP %b", s_hreadyout, s_hresp));
+      if (hreset_edges >= 2 || fabric_was_up) begin
+        n_hreset_checks++;
+        if (s_hreadyout !== 1'b1 || s_hresp !== 1'b0)
+          fail($sformatf("AHB slave in reset drives HREADYOUT %b HRESP %b in the cycle before reset edge %0d", s_hreadyout,
+                         s_hresp, hreset_edges));
+      end
       abort_ahb();
       if (hreset_left > 0) hreset_left--;
       if (hreset_left == 0) begin
@@ -1210,9 +1293,16 @@ module iringa_dmc_tb;
       end
     end else begin
       hreset_edges = 0;
+      fabric_was_up = 1'b1;
       ahb_edge();
       if (mark_reset_in >= 0) begin
-        if (mark_reset_in == 0) begin
+        if (mark_reset_in == 0 && mark_reset_between) begin
+          fork
+            fabric_reset_between_edges(mark_reset_data);
+          join_none
+          $display("bench: fabric reset %0.1f ns after the marked transfer, which is %s, HWDATA then 0x%08h",
+                   $realtime + HRESET_SKEW_NS - mark_ns, mark_state(), mark_reset_data);
+        end else if (mark_reset_in == 0) begin
           hreset_req = 4;
           $display("bench: fabric reset %0.1f ns after the marked transfer, which is %s", $realtime - mark_ns, mark_state());
         end
@@ -1364,17 +1454,27 @@ module iringa_dmc_tb;
 
   // Register-crossing handshakes cut by resets
   task automatic scenario_sweep();
-    real offset;
+    real offset, from_ns;
     int  marks;
+    bit  from_end;
     wait_segment();
     for (int s = 1; s + 1 < segment_count; s += 2) begin
       marks = mark_count;
       start_segment(s);
       offset = real'(info[INFO_RESET_OFFSET_PS]) / 1000.0;
+      from_end = info[INFO_RESET_FROM_END] != 0;
+
+      // Time the reset from the start of the marked transfer, or from its end
       wait (mark_count != marks);
-      if ($realtime < mark_ns + offset) #(mark_ns + offset - $realtime);
+      from_ns = mark_ns;
+      if (from_end) begin
+        wait (mark_result != MARK_PENDING);
+        from_ns = mark_end_ns;
+      end
+      if ($realtime < from_ns + offset) #(from_ns + offset - $realtime);
       core_rst_n = 1'b0;
-      $display("bench: core reset %0.3f ns after the marked transfer, which is %s", $realtime - mark_ns, mark_state());
+      $display("bench: core reset %0.3f ns after the %s of the marked transfer, which is %s", $realtime - from_ns,
+               from_end ? "end" : "start", mark_state());
       abort_segment();
       #40.0;
       core_rst_n = 1'b1;
@@ -1396,6 +1496,7 @@ module iringa_dmc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("test_mode=%d", test_mode_arg)) test_mode_arg = 0;
+    if (!$value$plusargs("fail_limit=%d", fail_limit)) fail_limit = FAIL_LIMIT;
     test_mode = test_mode_arg != 0;
 
     // Bench state, set here since a run may start from any values
@@ -1408,6 +1509,7 @@ module iringa_dmc_tb;
     n_res_free = 0;
     n_res_held = 0;
     n_reset_checks = 0;
+    n_hreset_checks = 0;
     progress = 0;
     core_cycle = 0;
     hcycle = 0;
@@ -1426,7 +1528,11 @@ module iringa_dmc_tb;
     hreset_req = 0;
     hreset_edges = 0;
     mark_reset_in = -1;
+    mark_reset_between = 1'b0;
+    mark_reset_data = '0;
     mark_result = MARK_NONE;
+    mark_end_ns = 0.0;
+    fabric_was_up = 1'b0;
     mark_count = 0;
     wb_stop_after_first = 1'b0;
     wb_stopped = 1'b0;
