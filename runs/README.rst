@@ -589,3 +589,18 @@ routed result.
      - lane clean (3,125 s)
      -
      - ``r8_top_eco.rst``
+   * - P1
+     - d223e7b
+     - lane
+     - RTL throughput probe at ``MULTIPLIERS`` 4, 5 and 6: worst field block
+       264.0, 240.0 and 240.0 cycles with no bank writes, 265.0 to 279.0,
+       253.0 to 266.0 and 253.0 to 266.0 with the next job's blocks written
+       while the lane computes; worst frame block 128.0, up to 113.9 and up
+       to 101.8
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``p1_lane_throughput.rst``
