@@ -442,14 +442,17 @@ Throughput
 ~~~~~~~~~~
 
 A multiplier slice forms two products and their sum in a cycle. A pass has
-16 outputs of four taps, so 32 steps, and a step whose two matrix entries are
-both zero is skipped. A term takes a row pass and a column pass, and a job
-with a mask one more pass. With ``M`` slices a dense pass takes
-``ceil(32 / M)`` cycles. At ``M`` = 4 a lane retires a dense term every 16
-cycles. The worst frame-predicted block (bidirectional, four terms per
-direction) takes 128 cycles, and the worst field-predicted block (16 terms and
-a mask pass) 264 cycles. Four lanes then give 3.75 and 1.82 M blocks/s, against
-1.47 M blocks/s for 1080-line 4:2:0 at 30 frames/s. With 3 slices the field
+16 outputs of four taps, so 32 steps. The lane may skip a step whose two
+matrix entries are both zero. The cycle counts are those of dense passes. A
+term takes a row pass and a column pass, and a job with a mask one more pass.
+With ``M`` slices a dense pass takes ``ceil(32 / M)`` cycles. At ``M`` = 4 a
+lane retires a dense term every 16 cycles. The worst frame-predicted block
+(bidirectional, four terms per direction) takes 128 cycles, and the worst
+field-predicted block (16 terms and a mask pass) 264 cycles, or up to 279
+cycles while the top writes reference blocks into the lane's banks, because a
+bank write that meets the lane's read can delay a term (run P1). Four lanes
+then give 3.75 and 1.72 M blocks/s, against 1.47 M blocks/s for 1080-line
+4:2:0 at 30 frames/s. With 3 slices the field
 case gives 1.32 M blocks/s, so ``MULTIPLIERS`` must be 4 or more.
 
 Residual buffer
@@ -480,9 +483,8 @@ Requests on one resource
    * - Case
      - Outcome
    * - Bank write and lane read of the same bank in one cycle
-     - The write goes first, the read follows in the next cycle. The lane
-       reads each term's block at least one term ahead, so a term never waits
-       for it.
+     - The write goes first, and the read follows in the first cycle without
+       a write. A bank write that meets the lane's read can delay a term.
    * - Table write while the lane runs a job
      - The write waits until every job dispatched to that lane before it has
        left the collector. Jobs for that lane wait until the write has landed.

@@ -117,7 +117,8 @@ work on the terms of earlier jobs. Reads leave in job order, which keeps the
 memory stream independent of the lane choice. The router steers the two
 return beats of each request to the lane's banks. The lane starts a job when all of
 its blocks have landed. It reads the next term's block and table rows during
-the current term, so bank writes never stall a term. The finished block goes
+the current term. A bank write that meets that read can delay a term (run
+P1). The finished block goes
 to the collector slot of its job number, and the collector sends blocks out
 in job order.
 
@@ -180,26 +181,35 @@ it takes ``ceil(32 / M)`` cycles at ``M`` slices, and a term takes two passes.
      - 256
      - 176
      - 128
-     - 112
-     - 96
+     - 112 to 113.9
+     - 96 to 101.8
    * - Worst field block, 16 terms and a mask pass (cycles)
      - 528
      - 363
-     - 264
-     - 231
-     - 198
+     - 264 to 279
+     - 240 to 266
+     - 240 to 266
    * - Four lanes, frame worst case (M blocks/s)
      - 1.88
      - 2.73
      - 3.75
-     - 4.29
-     - 5.00
+     - 4.21
+     - 4.72
    * - Four lanes, field worst case (M blocks/s)
      - 0.91
      - 1.32
-     - 1.82
-     - 2.08
-     - 2.42
+     - 1.72
+     - 1.80
+     - 1.80
+
+With 2 and 3 slices the block figures are those of dense passes. With 4 to 6
+slices they are measured on the lane (run P1). The lower figure has every
+block landed before the job, and the upper one is the slowest with the next
+job's blocks written into the banks, one beat a cycle, while the lane
+computes. The rates are taken from the upper figure. A field term with two
+parts takes 15 cycles at 5 and 6 slices, because its vertical operand needs
+two table reads a row. With one part the field block takes 231 and 198 cycles
+with no bank writes.
 
 The need is 1920 x 1088 / 256 x 6 x 30 = 1.469 M blocks/s. Only 4 or more
 slices meet it in the field worst case, which 1080-line interlaced B pictures
