@@ -370,8 +370,8 @@ over. ``L(0)`` is zero.
 The shift table of every lane holds ``U(0)`` to ``U(15)``, rounded to 16-bit
 signed values with 14 fraction bits. Word ``4 * k + r`` holds row ``r`` of
 ``U(k)``, with ``U(k)[r][c]`` at bits ``[16 * c + 15 : 16 * c]``. Software
-loads the table. ``model/shift_table.py`` generates it and reports its
-precision.
+loads the table. Table entries lie in -32767 to 32767.
+``model/shift_table.py`` generates the table and reports its precision.
 
 The two mask matrices are ``MP = C diag(1, 0, 1, 0) C^T`` (parity, keeps the
 even output rows) and ``MH = C diag(1, 1, 0, 0) C^T`` (half, keeps the upper two
@@ -545,7 +545,8 @@ taken as single transfers. ``ahb_hprot`` is ignored.
      - ``REF_BASE``
      - RW
      - core
-     - byte address of the reference plane, bits [4:0] read as 0;
+     - byte address of the reference plane, bits [4:0] read as 0 and ignore
+       writes;
        ``plane`` 0 luma, 1 Cb, 2 Cr (pending copy)
    * - 0x080
      - ``TBL_SELECT``
@@ -582,8 +583,14 @@ completes with OKAY and has no effect. The table write lands in each selected
 lane once every job dispatched to that lane before it has been written back.
 A ``TBL_DATA_HI`` write completes on AHB when the previous table word has landed
 in every lane of its mask, so a second word can wait for a busy lane to drain.
-A core-side access takes about six wait states. After ``hresetn`` alone, the
-first core-side access may take up to four more.
+``STATUS`` bit 0 follows the core domain's reset through a two-stage ``hclk``
+synchronizer, and ``ENGINE`` is sampled when the core side takes the read.
+
+A core-side access takes at most 4 ``hclk`` cycles plus 3 ``core_clk`` cycles
+of wait states (5 ``core_clk`` cycles for a picture-register write), which is
+6 (8) at the rated clocks, and up to 2 ``hclk`` plus 3 ``core_clk`` cycles
+more when it follows another core-side access closely. After ``hresetn``
+alone, the first core-side access may take up to four more wait states.
 
 Resets
 ------
@@ -601,8 +608,9 @@ Resets
        residual indexes, present bits, picture registers (both copies) and
        ``TBL_VALID``. Ports go idle as below. The ``hclk`` side of the register
        crossing is cleared through a synchronizer, so an AHB access that waits
-       on the core ends with ERROR. SRAM contents, including the shift tables,
-       are kept.
+       on the core ends with ERROR, or with OKAY when the core side took it
+       before the reset, a read then returning the value from before the
+       reset. SRAM contents, including the shift tables, are kept.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles (40 ns)
      - Clears the AHB slave and the ``hclk`` side of the crossing. The core
@@ -624,14 +632,15 @@ are low. The core reset synchronizer has two stages. While ``hresetn`` is low,
 the first cycle in which ``hresetn`` is high is taken at the end of that cycle.
 A core-side access that starts after ``STATUS`` bit 0 reads 1 gets ERROR. The AHB slave takes a
 transfer in the first ``hclk`` cycle after ``hresetn`` rises. The command port
-can take a beat in the second ``core_clk`` cycle after the reset synchronizer
-releases, and ``core_rst_n`` must stay high for 8 ``core_clk`` cycles before the
-first command for ``TBL_VALID`` to be writable.
+can take a beat from the fourth rising edge of ``core_clk`` after
+``core_rst_n`` rises (the second with ``test_mode`` at 1), and ``core_rst_n``
+must stay high for 8 ``core_clk`` cycles before the first command for
+``TBL_VALID`` to be writable.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, the engine works as in functional
 mode, except that ``core_rst_n`` bypasses the core reset synchronizer: the
-core domain leaves reset as the pin rises, and the command port can take a
-beat in the second ``core_clk`` cycle after ``core_rst_n`` rises.
+core domain leaves reset as the pin rises. Its timing is not constrained, so
+in scan shift and capture both resets are held high.
 
 The far sides of the core domain's ports (front end and DRAM controller
 ports) are reset together with it, because no return or writeback beat
