@@ -672,7 +672,8 @@ Lane partition ports
        row 1 or 3 to bank 1. No ready
    * - ``job_valid``, ``job_data[31:0]``, ``job_ready``
      - in, in, out
-     - A job header beat followed by its term beats
+     - A job header beat followed by its term beats. The top drives no
+       ``job_valid`` while ``rst_n`` is low, so ``job_ready`` is free then
    * - ``rsd_req_valid``, ``rsd_req_index[7:0]``, ``rsd_req_ready``
      - out, out, in
      - Residual read request
@@ -683,7 +684,8 @@ Lane partition ports
    * - ``out_valid``, ``out_job[7:0]``, ``out_last``, ``out_data[95:0]``,
        ``out_ready``
      - out, out, out, out, in
-     - Result beats to the collector
+     - Result beats to the collector. A lane sends its results in the order
+       it took the jobs, the two beats of a job together
    * - ``tbl_valid``, ``tbl_addr[5:0]``, ``tbl_data[63:0]``
      - in
      - Table word write, one cycle, only while the lane holds no job
@@ -741,8 +743,9 @@ A lane holds a job from its header beat until the collector has taken the
 job's last ``out_`` beat. The lane may hold back a job's term beats until all
 of its blocks have landed, so the top issues a job's reads without waiting
 for the lane to take its term beats. The lane asks for one job's residual at a
-time. The two ``rsd_valid`` beats come only in answer to a request, in the
-second and third cycles after the request is taken. The lane presents at
+time. The two ``rsd_valid`` beats come only in answer to a request.
+``rsd_valid`` is high at the second and third rising edges of ``core_clk``
+after the edge that takes the request. The lane presents at
 most one ``out_`` beat every two cycles. In a job without a mask, terms with
 accumulator 0 do not change the result. The order of the steps within a pass,
 and how steps with zero entries are skipped, are the lane's own choice, since
