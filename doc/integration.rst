@@ -313,7 +313,9 @@ the far side of each must be reset with the engine's core domain:
   deliver none of its return beats after it, and must discard a writeback
   block of which it has received only the first beat.
 * After a core reset, restart the stream at a picture beat. The shift tables
-  keep their contents, but software must set ``TBL_VALID`` again.
+  keep every word whose ``TBL_DATA_HI`` write ended OKAY. Write again any
+  word whose ``TBL_DATA_HI`` write ended with ERROR, then set ``TBL_VALID``
+  again.
 
 To start the engine:
 

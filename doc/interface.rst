@@ -579,18 +579,21 @@ taken as single transfers. ``ahb_hprot`` is ignored.
 
 Register bits that the table does not name read as 0 and ignore writes.
 Reads of a write-only register return 0, and a write to a read-only register
-completes with OKAY and has no effect. The table write lands in each selected
-lane once every job dispatched to that lane before it has been written back.
-A ``TBL_DATA_HI`` write completes on AHB when the previous table word has landed
-in every lane of its mask, so a second word can wait for a busy lane to drain.
-``STATUS`` bit 0 follows the core domain's reset through a two-stage ``hclk``
-synchronizer, and ``ENGINE`` is sampled when the core side takes the read.
+completes with OKAY and has no effect. A ``TBL_DATA_HI`` write ends OKAY only
+once its word is in the shift table of every lane in its mask. It first waits
+for the previous word and for the jobs in flight in those lanes to be written
+back. ``STATUS`` bit 0 follows the core domain's reset through a two-stage
+``hclk`` synchronizer, and ``ENGINE`` is sampled when the core side takes the
+read.
 
 A core-side access takes at most 4 ``hclk`` cycles plus 3 ``core_clk`` cycles
 of wait states (5 ``core_clk`` cycles for a picture-register write), which is
 6 (8) at the rated clocks, and up to 2 ``hclk`` plus 3 ``core_clk`` cycles
-more when it follows another core-side access closely. After ``hresetn``
-alone, the first core-side access may take up to four more wait states.
+more when it follows another core-side access closely. A ``TBL_DATA_HI``
+write is the exception to this bound. With the lanes idle it takes 4
+``core_clk`` cycles more than another core-side write while the lanes' clocks
+run, and 7 more while they are stopped. After ``hresetn`` alone, the first
+core-side access may take up to four more wait states.
 
 Resets
 ------
@@ -610,7 +613,10 @@ Resets
        crossing is cleared through a synchronizer, so an AHB access that waits
        on the core ends with ERROR, or with OKAY when the core side took it
        before the reset, a read then returning the value from before the
-       reset. SRAM contents, including the shift tables, are kept.
+       reset. A core reset before a ``TBL_DATA_HI`` write has ended OKAY ends
+       it with ERROR. Its word may then be in the tables of some, all or none
+       of the lanes in its mask, and software writes it again. SRAM contents,
+       including the shift tables, are kept.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles (40 ns)
      - Clears the AHB slave and the ``hclk`` side of the crossing. The core
