@@ -574,8 +574,9 @@ taken as single transfers. ``ahb_hprot`` is ignored.
      - ``ENGINE``
      - RO
      - core
-     - bit 0: idle (no command, job, fetch or writeback in flight),
-       bits [31:16]: jobs written back, modulo 2^16
+     - bit 0: idle, 0 from the moment a command beat is taken (including a
+       macroblock beat waiting for its vector beats) until its jobs have
+       been written back, bits [31:16]: jobs written back, modulo 2^16
 
 Register bits that the table does not name read as 0 and ignore writes.
 Reads of a write-only register return 0, and a write to a read-only register
