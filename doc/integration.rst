@@ -296,9 +296,9 @@ Resets and start-up
        writable.
    * - ``hresetn``
      - 40 ns
-     - Synchronous to ``hclk``, timed with recovery and removal. Clears the
-       AHB slave, which takes a transfer in the first ``hclk`` cycle after
-       ``hresetn`` rises.
+     - Asserted at any time, released on an ``hclk`` edge, timed with
+       recovery and removal. Clears the AHB slave, which takes a transfer in
+       the first ``hclk`` cycle after ``hresetn`` rises.
 
 Each reset reaches the other clock domain through a synchronizer, and 40 ns
 covers two ``hclk`` edges there. The lane's ``rst_n`` is the top's synchronized

@@ -59,7 +59,8 @@ Top-level ports
    * - ``hresetn``
      - in
      - ``hclk``
-     - Fabric reset, active low, synchronous to ``hclk``
+     - Fabric reset, active low, asserted asynchronously, released on an
+       ``hclk`` edge
    * - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_ready``
      - in, in, out
      - ``core_clk``
@@ -623,7 +624,9 @@ Resets
      - Clears the AHB slave and the ``hclk`` side of the crossing. The core
        side of the crossing is cleared through a synchronizer, so a register
        or table write in flight lands whole or not at all. Decoding goes on.
-       ``TBL_SELECT`` and ``TBL_DATA_LO`` keep their values.
+       ``TBL_SELECT`` and ``TBL_DATA_LO`` keep their values. A ``hresetn``
+       in the data phase of a write to either leaves it at its old value or
+       the written one.
    * - Both
      - as above
      - Both effects.
@@ -634,8 +637,9 @@ running domain never sees a register cleared between its clock edges. The
 minimum length covers two ``hclk`` edges into the synchronizer, which is the
 slower path. From the moment ``core_rst_n`` falls until the core domain leaves
 reset, ``cmd_ready``, ``res_ready``, ``mrd_ready``, ``mrq_valid`` and ``wb_valid``
-are low. The core reset synchronizer has two stages. While ``hresetn`` is low,
-``ahb_hreadyout`` is high and ``ahb_hresp`` low. An address phase presented in
+are low. The core reset synchronizer has two stages. ``hresetn`` is asserted
+asynchronously. While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
+low, from the moment it falls. An address phase presented in
 the first cycle in which ``hresetn`` is high is taken at the end of that cycle.
 A core-side access that starts after ``STATUS`` bit 0 reads 1 gets ERROR. The AHB slave takes a
 transfer in the first ``hclk`` cycle after ``hresetn`` rises. The command port

@@ -289,11 +289,12 @@ request and acknowledge handshake whose data is held while the request is
 synchronized. Each crossing path is bounded at 8.333 ns.
 
 ``core_rst_n`` is asserted asynchronously and released through a reset
-synchronizer. ``hresetn`` is released on an ``hclk`` edge and drives the fabric
-registers directly, so the AHB slave takes a transfer in the first cycle
-after it rises. It is timed as an ``hclk`` input with recovery and removal
-checks. Each reset reaches the other domain only through a two-stage
-synchronizer that passes its assertion and its release, and acts there as a
+synchronizer. ``hresetn`` is asserted asynchronously and released on an
+``hclk`` edge. It drives the asynchronous resets of the fabric registers
+directly, so the AHB slave takes a transfer in the first cycle after it
+rises. It is timed as an ``hclk`` input with recovery and removal checks.
+Each reset reaches the other domain only through a two-stage synchronizer
+that passes its assertion and its release, and acts there as a
 synchronous clear of that domain's half of the crossing. This is why a reset
 must last at least two ``hclk`` periods plus the synchronizer's resolution
 time, which the 40 ns minimum covers with margin.
