@@ -177,6 +177,9 @@ Clocks and I/O budgets
 The clocks may run in any phase relation. Register writes, table words and
 status cross between them through a handshake, each crossing path bounded at
 8.333 ns. The engine stops each lane's clock while the lane has no work.
+Either clock may run slower than rated. Each reset then lasts at least four
+cycles of the slower clock, and software waits for ``STATUS`` bit 0 to read 0
+before it writes ``TBL_VALID``.
 
 Every port budget counts from the mean clock arrival at the top's registers,
 not from the edge at the clock pin. The top's clock insertion is the delay
