@@ -177,6 +177,9 @@ Clocks and I/O budgets
 The clocks may run in any phase relation. Register writes, table words and
 status cross between them through a handshake, each crossing path bounded at
 8.333 ns. The engine stops each lane's clock while the lane has no work.
+Either clock may run slower than rated. Each reset then lasts at least four
+cycles of the slower clock, and software waits for ``STATUS`` bit 0 to read 0
+before it writes ``TBL_VALID``.
 
 Every port budget counts from the mean clock arrival at the top's registers,
 not from the edge at the clock pin. The top's clock insertion is the delay
@@ -296,9 +299,9 @@ Resets and start-up
        writable.
    * - ``hresetn``
      - 40 ns
-     - Synchronous to ``hclk``, timed with recovery and removal. Clears the
-       AHB slave, which takes a transfer in the first ``hclk`` cycle after
-       ``hresetn`` rises.
+     - Asserted at any time, released on an ``hclk`` edge, timed with
+       recovery and removal. Clears the AHB slave, which takes a transfer in
+       the first ``hclk`` cycle after ``hresetn`` rises.
 
 Each reset reaches the other clock domain through a synchronizer, and 40 ns
 covers two ``hclk`` edges there. The lane's ``rst_n`` is the top's synchronized
@@ -313,7 +316,9 @@ the far side of each must be reset with the engine's core domain:
   deliver none of its return beats after it, and must discard a writeback
   block of which it has received only the first beat.
 * After a core reset, restart the stream at a picture beat. The shift tables
-  keep their contents, but software must set ``TBL_VALID`` again.
+  keep every word whose ``TBL_DATA_HI`` write ended OKAY. Write again any
+  word whose ``TBL_DATA_HI`` write ended with ERROR, then set ``TBL_VALID``
+  again.
 
 To start the engine:
 

@@ -59,7 +59,8 @@ Top-level ports
    * - ``hresetn``
      - in
      - ``hclk``
-     - Fabric reset, active low, synchronous to ``hclk``
+     - Fabric reset, active low, asserted asynchronously, released on an
+       ``hclk`` edge
    * - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_ready``
      - in, in, out
      - ``core_clk``
@@ -370,8 +371,8 @@ over. ``L(0)`` is zero.
 The shift table of every lane holds ``U(0)`` to ``U(15)``, rounded to 16-bit
 signed values with 14 fraction bits. Word ``4 * k + r`` holds row ``r`` of
 ``U(k)``, with ``U(k)[r][c]`` at bits ``[16 * c + 15 : 16 * c]``. Software
-loads the table. ``model/shift_table.py`` generates it and reports its
-precision.
+loads the table. Table entries lie in -32767 to 32767.
+``model/shift_table.py`` generates the table and reports its precision.
 
 The two mask matrices are ``MP = C diag(1, 0, 1, 0) C^T`` (parity, keeps the
 even output rows) and ``MH = C diag(1, 1, 0, 0) C^T`` (half, keeps the upper two
@@ -442,15 +443,18 @@ Throughput
 ~~~~~~~~~~
 
 A multiplier slice forms two products and their sum in a cycle. A pass has
-16 outputs of four taps, so 32 steps, and a step whose two matrix entries are
-both zero is skipped. A term takes a row pass and a column pass, and a job
-with a mask one more pass. With ``M`` slices a dense pass takes
-``ceil(32 / M)`` cycles. At ``M`` = 4 a lane retires a dense term every 16
-cycles. The worst frame-predicted block (bidirectional, four terms per
-direction) takes 128 cycles, and the worst field-predicted block (16 terms and
-a mask pass) 264 cycles. Four lanes then give 3.75 and 1.82 M blocks/s, against
-1.47 M blocks/s for 1080-line 4:2:0 at 30 frames/s. With 3 slices the field
-case gives 1.32 M blocks/s, so ``MULTIPLIERS`` must be 4 or more.
+16 outputs of four taps, so 32 steps. The lane may skip a step whose two
+matrix entries are both zero. The cycle counts are those of dense passes. A
+term takes a row pass and a column pass, and a job with a mask one more pass.
+With ``M`` slices a dense pass takes ``ceil(32 / M)`` cycles. At ``M`` = 4 a
+lane retires a dense term every 16 cycles. The worst frame-predicted block
+(bidirectional, four terms per direction) takes 128 cycles, and the worst
+field-predicted block (16 terms and a mask pass) 264 cycles, or up to 279
+cycles while the top writes reference blocks into the lane's banks, because a
+bank write that meets the lane's read can delay a term (run P1). Four lanes
+then give 3.75 and 1.72 M blocks/s, against 1.47 M blocks/s for 1080-line
+4:2:0 at 30 frames/s. With 3 slices the field case gives 1.32 M blocks/s, so
+``MULTIPLIERS`` must be 4 or more.
 
 Residual buffer
 ---------------
@@ -480,9 +484,8 @@ Requests on one resource
    * - Case
      - Outcome
    * - Bank write and lane read of the same bank in one cycle
-     - The write goes first, the read follows in the next cycle. The lane
-       reads each term's block at least one term ahead, so a term never waits
-       for it.
+     - The write goes first, and the read follows in the first cycle without
+       a write. A bank write that meets the lane's read can delay a term.
    * - Table write while the lane runs a job
      - The write waits until every job dispatched to that lane before it has
        left the collector. Jobs for that lane wait until the write has landed.
@@ -543,7 +546,8 @@ taken as single transfers. ``ahb_hprot`` is ignored.
      - ``REF_BASE``
      - RW
      - core
-     - byte address of the reference plane, bits [4:0] read as 0;
+     - byte address of the reference plane, bits [4:0] read as 0 and ignore
+       writes;
        ``plane`` 0 luma, 1 Cb, 2 Cr (pending copy)
    * - 0x080
      - ``TBL_SELECT``
@@ -571,17 +575,27 @@ taken as single transfers. ``ahb_hprot`` is ignored.
      - ``ENGINE``
      - RO
      - core
-     - bit 0: idle (no command, job, fetch or writeback in flight),
-       bits [31:16]: jobs written back, modulo 2^16
+     - bit 0: idle, 0 from the moment a command beat is taken (including a
+       macroblock beat waiting for its vector beats) until its jobs have
+       been written back, bits [31:16]: jobs written back, modulo 2^16
 
 Register bits that the table does not name read as 0 and ignore writes.
 Reads of a write-only register return 0, and a write to a read-only register
-completes with OKAY and has no effect. The table write lands in each selected
-lane once every job dispatched to that lane before it has been written back.
-A ``TBL_DATA_HI`` write completes on AHB when the previous table word has landed
-in every lane of its mask, so a second word can wait for a busy lane to drain.
-A core-side access takes about six wait states. After ``hresetn`` alone, the
-first core-side access may take up to four more.
+completes with OKAY and has no effect. A ``TBL_DATA_HI`` write ends OKAY only
+once its word is in the shift table of every lane in its mask. It first waits
+for the previous word and for the jobs in flight in those lanes to be written
+back. ``STATUS`` bit 0 follows the core domain's reset through a two-stage
+``hclk`` synchronizer, and ``ENGINE`` is sampled when the core side takes the
+read.
+
+A core-side access takes at most 4 ``hclk`` cycles plus 3 ``core_clk`` cycles
+of wait states (5 ``core_clk`` cycles for a picture-register write), which is
+6 (8) at the rated clocks, and up to 2 ``hclk`` plus 3 ``core_clk`` cycles
+more when it follows another core-side access closely. A ``TBL_DATA_HI``
+write is the exception to this bound. With the lanes idle it takes 4
+``core_clk`` cycles more than another core-side write while the lanes' clocks
+run, and 7 more while they are stopped. After ``hresetn`` alone, the first
+core-side access may take up to four more wait states.
 
 Resets
 ------
@@ -599,14 +613,20 @@ Resets
        residual indexes, present bits, picture registers (both copies) and
        ``TBL_VALID``. Ports go idle as below. The ``hclk`` side of the register
        crossing is cleared through a synchronizer, so an AHB access that waits
-       on the core ends with ERROR. SRAM contents, including the shift tables,
-       are kept.
+       on the core ends with ERROR, or with OKAY when the core side took it
+       before the reset, a read then returning the value from before the
+       reset. A core reset before a ``TBL_DATA_HI`` write has ended OKAY ends
+       it with ERROR. Its word may then be in the tables of some, all or none
+       of the lanes in its mask, and software writes it again. SRAM contents,
+       including the shift tables, are kept.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles (40 ns)
      - Clears the AHB slave and the ``hclk`` side of the crossing. The core
        side of the crossing is cleared through a synchronizer, so a register
        or table write in flight lands whole or not at all. Decoding goes on.
-       ``TBL_SELECT`` and ``TBL_DATA_LO`` keep their values.
+       ``TBL_SELECT`` and ``TBL_DATA_LO`` keep their values. A ``hresetn``
+       in the data phase of a write to either leaves it at its old value or
+       the written one.
    * - Both
      - as above
      - Both effects.
@@ -617,19 +637,21 @@ running domain never sees a register cleared between its clock edges. The
 minimum length covers two ``hclk`` edges into the synchronizer, which is the
 slower path. From the moment ``core_rst_n`` falls until the core domain leaves
 reset, ``cmd_ready``, ``res_ready``, ``mrd_ready``, ``mrq_valid`` and ``wb_valid``
-are low. The core reset synchronizer has two stages. While ``hresetn`` is low,
-``ahb_hreadyout`` is high and ``ahb_hresp`` low. An address phase presented in
+are low. The core reset synchronizer has two stages. ``hresetn`` is asserted
+asynchronously. While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
+low, from the moment it falls. An address phase presented in
 the first cycle in which ``hresetn`` is high is taken at the end of that cycle.
 A core-side access that starts after ``STATUS`` bit 0 reads 1 gets ERROR. The AHB slave takes a
 transfer in the first ``hclk`` cycle after ``hresetn`` rises. The command port
-can take a beat in the second ``core_clk`` cycle after the reset synchronizer
-releases, and ``core_rst_n`` must stay high for 8 ``core_clk`` cycles before the
-first command for ``TBL_VALID`` to be writable.
+can take a beat from the fourth rising edge of ``core_clk`` after
+``core_rst_n`` rises (the second with ``test_mode`` at 1), and ``core_rst_n``
+must stay high for 8 ``core_clk`` cycles before the first command for
+``TBL_VALID`` to be writable.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, the engine works as in functional
 mode, except that ``core_rst_n`` bypasses the core reset synchronizer: the
-core domain leaves reset as the pin rises, and the command port can take a
-beat in the second ``core_clk`` cycle after ``core_rst_n`` rises.
+core domain leaves reset as the pin rises. Its timing is not constrained, so
+in scan shift and capture both resets are held high.
 
 The far sides of the core domain's ports (front end and DRAM controller
 ports) are reset together with it, because no return or writeback beat
@@ -661,7 +683,8 @@ Lane partition ports
        row 1 or 3 to bank 1. No ready
    * - ``job_valid``, ``job_data[31:0]``, ``job_ready``
      - in, in, out
-     - A job header beat followed by its term beats
+     - A job header beat followed by its term beats. The top drives no
+       ``job_valid`` while ``rst_n`` is low, so ``job_ready`` is free then
    * - ``rsd_req_valid``, ``rsd_req_index[7:0]``, ``rsd_req_ready``
      - out, out, in
      - Residual read request
@@ -672,7 +695,8 @@ Lane partition ports
    * - ``out_valid``, ``out_job[7:0]``, ``out_last``, ``out_data[95:0]``,
        ``out_ready``
      - out, out, out, out, in
-     - Result beats to the collector
+     - Result beats to the collector. A lane sends its results in the order
+       it took the jobs, the two beats of a job together
    * - ``tbl_valid``, ``tbl_addr[5:0]``, ``tbl_data[63:0]``
      - in
      - Table word write, one cycle, only while the lane holds no job
@@ -730,8 +754,9 @@ A lane holds a job from its header beat until the collector has taken the
 job's last ``out_`` beat. The lane may hold back a job's term beats until all
 of its blocks have landed, so the top issues a job's reads without waiting
 for the lane to take its term beats. The lane asks for one job's residual at a
-time. The two ``rsd_valid`` beats come only in answer to a request, in the
-second and third cycles after the request is taken. The lane presents at
+time. The two ``rsd_valid`` beats come only in answer to a request.
+``rsd_valid`` is high at the second and third rising edges of ``core_clk``
+after the edge that takes the request. The lane presents at
 most one ``out_`` beat every two cycles. In a job without a mask, terms with
 accumulator 0 do not change the result. The order of the steps within a pass,
 and how steps with zero entries are skipped, are the lane's own choice, since
