@@ -451,7 +451,7 @@ lane retires a dense term every 16 cycles. The worst frame-predicted block
 (bidirectional, four terms per direction) takes 128 cycles, and the worst
 field-predicted block (16 terms and a mask pass) 264 cycles, or up to 279
 cycles while the top writes reference blocks into the lane's banks, because a
-bank write that meets the lane's read can delay a term (run P1). Four lanes
+bank write that meets the lane's read can delay a term (run Q1). Four lanes
 then give 3.75 and 1.72 M blocks/s, against 1.47 M blocks/s for 1080-line
 4:2:0 at 30 frames/s. With 3 slices the field case gives 1.32 M blocks/s, so
 ``MULTIPLIERS`` must be 4 or more.

@@ -110,17 +110,16 @@ Units and data flow
      - ``F0`` and ``F1``, average, residual add and saturation
 
 A command macroblock becomes six block jobs. The dispatcher expands each job
-into terms, one per reference block, gives each term a bank slot in the
-chosen lane and queues one read request per term. Successive jobs go to the
-lanes in turn, so the reads of one job arrive together while the other lanes
-work on the terms of earlier jobs. Reads leave in job order, which keeps the
-memory stream independent of the lane choice. The router steers the two
-return beats of each request to the lane's banks. The lane starts a job when all of
-its blocks have landed. It reads the next term's block and table rows during
-the current term. A bank write that meets that read can delay a term (run
-P1). The finished block goes
-to the collector slot of its job number, and the collector sends blocks out
-in job order.
+into terms, one per reference block, gives each term a bank slot in the chosen
+lane and queues one read request per term. Successive jobs go to the lanes in
+turn, so the reads of one job arrive together while the other lanes work on
+the terms of earlier jobs. Reads leave in job order, which keeps the memory
+stream independent of the lane choice. The router steers the two return beats
+of each request to the lane's banks. The lane starts a job when all of its
+blocks have landed. It reads the next term's block and table rows during the
+current term. A bank write that meets that read can delay a term (run Q1). The
+finished block goes to the collector slot of its job number, and the collector
+sends blocks out in job order.
 
 The collector takes each finished beat into a gather register set beside the
 lane's port group. The set holds the beat's data, job number and last flag,
@@ -203,7 +202,7 @@ it takes ``ceil(32 / M)`` cycles at ``M`` slices, and a term takes two passes.
      - 1.80
 
 With 2 and 3 slices the block figures are those of dense passes. With 4 to 6
-slices they are measured on the lane (run P1). The lower figure has every
+slices they are measured on the lane (run Q1). The lower figure has every
 block landed before the job, and the upper one is the slowest with the next
 job's blocks written into the banks, one beat a cycle, while the lane
 computes. The rates are taken from the upper figure. A field term with two
@@ -706,6 +705,28 @@ landing test.
      - the sign-off path report of run T8: setup -1.073 ns at
        ``u_collector`` ``write_data``, from ``granted_lane`` across the lane
        ports
+   * - 006e98d
+     - A ``TBL_DATA_HI`` write completes two cycles after the last lane in
+       its mask has landed its word, when the lane's write register has
+       written the table SRAM, instead of when the word is taken. A core
+       reset before then ends the access with ERROR.
+     - bench run ``sweep``: "block 0 used the old table word although its
+       write had completed with OKAY", after a core reset 2 us after an
+       OKAY ``TBL_DATA_HI`` with the lanes busy, and after resets 43 to
+       80 ns into such a write with the lanes idle
+   * - 006e98d
+     - ``hresetn`` clears the AHB slave's transfer state and the request of
+       the crossing's fabric half asynchronously.
+     - bench run ``sweep``: "AHB slave drives HREADYOUT 0 HRESP 1 0.2 ns
+       after hresetn fell, before the next hclk edge", and "AHB read 0x080:
+       0x00003f0f, expected 0x00000304 or 0x00000102" after an ``hresetn``
+       in the data phase of a ``TBL_SELECT`` write
+   * - 006e98d
+     - The macroblock assembler's collecting state counts in
+       ``dispatch_idle``, so ``ENGINE`` bit 0 reads busy while a macroblock
+       beat waits for its vector beats.
+     - bench run ``review``: "ENGINE reads idle with 6 jobs not yet written
+       back and 2 vector beats still to come during the whole access"
 
 The outline follows from the synthesized areas and the utilization targets.
 

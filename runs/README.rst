@@ -589,7 +589,7 @@ routed result.
      - lane clean (3,125 s)
      -
      - ``r8_top_eco.rst``
-   * - P1
+   * - Q1
      - d223e7b
      - lane
      - RTL throughput probe at ``MULTIPLIERS`` 4, 5 and 6: worst field block
@@ -603,4 +603,17 @@ routed result.
      -
      -
      -
-     - ``p1_lane_throughput.rst``
+     - ``q1_lane_throughput.rst``
+   * - Q2
+     - 006e98d
+     - top
+     - RTL probe of the ``TBL_DATA_HI`` wait: 7 ``core_clk`` cycles more
+       than another core-side write with the lanes idle (332 writes), 301
+       to 829 cycles while its lanes still write back jobs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``q2_table_wait.rst``

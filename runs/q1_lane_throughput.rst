@@ -1,7 +1,7 @@
-P1: lane throughput with bank writes during the computation
+Q1: lane throughput with bank writes during the computation
 ============================================================
 
-Run P1 measured the cycles per block of one lane in RTL simulation at
+Run Q1 measured the cycles per block of one lane in RTL simulation at
 ``MULTIPLIERS`` = 4, 5 and 6. It was run at commit d223e7b (RTL unchanged
 since b4985eb) with Icarus Verilog 13.0 and the kit's functional SRAM
 models::
