@@ -366,8 +366,8 @@ Test modes and scan
      - up to the functional clocks
      - none
 
-In shift all clock gates are forced open and both reset synchronizers are
-bypassed, so the resets act straight from the pins. Hold ``core_rst_n`` and
+In shift all clock gates are forced open and the core reset synchronizer is
+bypassed, so both resets act straight from their pins. Hold ``core_rst_n`` and
 ``hresetn`` high through shift and capture, because neither mode's
 constraints time the reset paths that ``test_mode`` opens. Capture uses the
 functional paths, which the functional constraints time at 120 MHz.
