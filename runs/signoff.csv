@@ -1,10 +1,10 @@
 name,figure,value
 dmc_lane,bench_cmd_ready_after_reset_cycles,4
-dmc_lane,bench_idle_end_ns,42494.1
-dmc_lane,bench_idle_start_ns,18495.1
-dmc_lane,bench_mblocks_per_s,2.925
-dmc_lane,bench_workload_end_ns,220879
-dmc_lane,bench_workload_start_ns,37286
+dmc_lane,bench_idle_end_ns,45694
+dmc_lane,bench_idle_start_ns,21695
+dmc_lane,bench_mblocks_per_s,2.9231
+dmc_lane,bench_workload_end_ns,224195
+dmc_lane,bench_workload_start_ns,40485.9
 dmc_lane,cell_area_um2,660362
 dmc_lane,core_area_um2,1.48768e+06
 dmc_lane,die_area_um2,1.53042e+06
@@ -18,11 +18,11 @@ dmc_lane,synth_cells,30648
 dmc_lane,timed_endpoints,20852
 dmc_lane,wire_length_um,2.07318e+06
 iringa_dmc,bench_cmd_ready_after_reset_cycles,4
-iringa_dmc,bench_idle_end_ns,42485.8
-iringa_dmc,bench_idle_start_ns,18486.8
-iringa_dmc,bench_mblocks_per_s,2.925
-iringa_dmc,bench_workload_end_ns,220870
-iringa_dmc,bench_workload_start_ns,37277.7
+iringa_dmc,bench_idle_end_ns,45694
+iringa_dmc,bench_idle_start_ns,21695
+iringa_dmc,bench_mblocks_per_s,2.9231
+iringa_dmc,bench_workload_end_ns,224195
+iringa_dmc,bench_workload_start_ns,40485.9
 iringa_dmc,cell_area_um2,903970
 iringa_dmc,core_area_um2,9.34204e+06
 iringa_dmc,die_area_um2,9.53106e+06
