@@ -23,16 +23,16 @@ iringa_dmc,bench_idle_start_ns,21695
 iringa_dmc,bench_mblocks_per_s,2.9231
 iringa_dmc,bench_workload_end_ns,224195
 iringa_dmc,bench_workload_start_ns,40485.9
-iringa_dmc,cell_area_um2,903970
+iringa_dmc,cell_area_um2,897976
 iringa_dmc,core_area_um2,9.34204e+06
 iringa_dmc,die_area_um2,9.53106e+06
 iringa_dmc,excepted_endpoints,1996
 iringa_dmc,exceptions,12
-iringa_dmc,hold_slack_ns,0.050799
+iringa_dmc,hold_slack_ns,0.049229
 iringa_dmc,max_delays_ns,8.333
 iringa_dmc,period_ns,8.333
-iringa_dmc,power_mw,193.389
-iringa_dmc,setup_slack_ns,0.090541
-iringa_dmc,synth_cells,27149
-iringa_dmc,timed_endpoints,39689
-iringa_dmc,wire_length_um,4.81273e+06
+iringa_dmc,power_mw,189.33
+iringa_dmc,setup_slack_ns,0.213051
+iringa_dmc,synth_cells,27114
+iringa_dmc,timed_endpoints,39679
+iringa_dmc,wire_length_um,4.69243e+06
