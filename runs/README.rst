@@ -581,7 +581,8 @@ routed result.
        sign-off (29 checks); the top repeats R8's global route (231 repair
        and 275 hold buffers), routes to R8's netlist and DEF byte for byte
        (0 violations) and repeats R8's three ECO rounds to the digit
-       (+0.091 / +0.051 ns, nothing over); its top's sign-off still to come
+       (+0.091 / +0.051 ns, nothing over); the session ended during its
+       top's sign-off and its build was lost, so R9 stops there
      - lane +0.353
      - 0.000
      - lane +0.040
