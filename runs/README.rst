@@ -618,3 +618,18 @@ routed result.
      -
      -
      - ``q2_table_wait.rst``
+   * - R10
+     - c8d9f05 (lane), b7d0f58 (top)
+     - both
+     - both levels from an empty build with the RTL of 006e98d: the lane
+       repeats R7's to the digit and passes sign-off after the bench
+       record's renewal (29 checks); the top routes with no overflow and 0
+       violations, closes in two ECO rounds and passes sign-off (31 checks);
+       own checks pass but the top's starting utilization (45.66%)
+     - lane +0.353, top +0.213
+     - 0.000
+     - lane +0.040, top +0.049
+     - 0
+     - clean (lane 1,695 s, top 6,960 s)
+     - 897,976 (top)
+     - ``r10_rtl_mends.rst``

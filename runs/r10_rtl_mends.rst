@@ -156,3 +156,33 @@ as weaknesses of the bench:
   inverted condition of the ``slots_used`` update.
 
 No test was added for them in this run.
+
+Top sign-off
+------------
+
+The top's sign-off ran on the database after round 2, with the checkout at
+cc47df2, beside the own checks (22:18 to 00:14)::
+
+   PASS  coverage     3 of 3 items passed, 151 s
+   PASS  gatesim      20 of 20 items passed, 157 s
+   PASS  clocks       16 of 16 items passed, 253 s
+   PASS  power        4 of 4 items passed, 263 s
+   PASS  ir           2 of 2 items passed, 536 s
+   PASS  mutants      2 of 2 items passed, 571 s
+   PASS  lvs          11 of 11 items passed, 829 s
+   PASS  drc          3 of 3 items passed, 6960 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS iringa_dmc: 31 passed; not applicable: lock, frozen, rebuilt
+
+Coverage is 99.6% of lines and 99.7% of branches. Two branches are not
+reached: an access in ``dmc_ahb_slave`` that sees the core in reset while it
+waits to start, and a header in ``dmc_job_scheduler`` whose chosen lane
+stops being eligible. The power check gives 189.3 mW on the workload at
+typical, and the static IR drop is 0.19%. The size check counts 25,375
+cells (39,000 at most).
+
+So both levels are signed off with the mended RTL: R10's lane (SIGNOFF
+PASS dmc_lane) and R10's top (SIGNOFF PASS iringa_dmc). The top's starting
+utilization stays open as before.
