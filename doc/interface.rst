@@ -615,8 +615,9 @@ Resets
        crossing is cleared through a synchronizer, so an AHB access that waits
        on the core ends with ERROR, or with OKAY when the core side took it
        before the reset, a read then returning the value from before the
-       reset. A core reset before a ``TBL_DATA_HI`` write has ended OKAY ends
-       it with ERROR. Its word may then be in the tables of some, all or none
+       reset. A core reset during a ``TBL_DATA_HI`` write ends it with
+       ERROR, or with OKAY when its word was already in every lane in its
+       mask. After ERROR its word may be in the tables of some, all or none
        of the lanes in its mask, and software writes it again. SRAM contents,
        including the shift tables, are kept.
    * - ``hresetn`` alone
