@@ -162,6 +162,11 @@ if {$::env(ECO_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+
+# Diodes that the repairs took away from a block's or memory's pins
+# A buffer put in front of a pin leaves its diode on the driver's side; see
+# block_antennas.tcl. The round legalizes and routes the new diodes.
+source $::env(COMMON_FLOW)/block_antennas.tcl
 eco_legalize
 eco_route $violating
 

@@ -11,7 +11,7 @@ LANE_ECO_ROUND_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 LANE_ECO_ORFS := $(LANE_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
 LANE_ECO_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc \
-  flow/common/eco_round.tcl flow/common/eco_rounds.py flow/common/eco_edits.tcl flow/common/eco_clock.tcl flow/common/clock_fanout.tcl \
+  flow/common/eco_round.tcl flow/common/block_antennas.tcl flow/common/eco_rounds.py flow/common/eco_edits.tcl flow/common/eco_clock.tcl flow/common/clock_fanout.tcl \
   flow/dmc_lane/eco.mk flow/dmc_lane/eco_route_setup.tcl $(LANE_FINAL_INPUTS) $(LANE_SDC)
 
 # Content stamp of the rounds' inputs

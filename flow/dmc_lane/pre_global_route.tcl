@@ -8,3 +8,10 @@
 # capacity.
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal5 0.10
+
+# Diodes at the memories' inputs
+source $::env(COMMON_FLOW)/block_antennas.tcl
+
+# Supplies and legal places
+global_connect
+detailed_placement

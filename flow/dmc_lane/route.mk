@@ -10,3 +10,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # antennas again.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
+
+# Antennas at the memories
+# The memories' own wire from a pin to its gates is left out of
+# check_antennas, so the hook before global routing puts a diode beside each
+# memory input; the ECO rounds add them again where their repairs took a pin
+# away from its diode.
+export ANTENNA_INPUT_BLOCKS = $(LANE_MACROS)

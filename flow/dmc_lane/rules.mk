@@ -31,7 +31,8 @@ LANE_GPL_INPUTS := $(LANE_CONFIG) $(LANE_TARGETS) flow/dmc_lane/post_global_plac
 LANE_PLACE_INPUTS := $(LANE_CONFIG) flow/dmc_lane/post_detail_place.tcl flow/common/report_placement.tcl
 LANE_CTS_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/dmc_lane/pre_cts.tcl flow/dmc_lane/post_cts.tcl \
   flow/common/post_cts.tcl flow/common/report_clock_tree.tcl
-LANE_ROUTE_INPUTS := $(LANE_CONFIG) flow/dmc_lane/route.mk flow/dmc_lane/pre_global_route.tcl flow/common/fastroute.tcl
+LANE_ROUTE_INPUTS := $(LANE_CONFIG) flow/dmc_lane/route.mk flow/dmc_lane/pre_global_route.tcl flow/common/fastroute.tcl \
+  flow/common/block_antennas.tcl
 LANE_FINAL_INPUTS := $(LANE_CONFIG) flow/dmc_lane/route.mk
 LANE_ABSTRACT_INPUTS := $(LANE_CONFIG) $(LANE_SDC) flow/common/write_views.tcl flow/common/write_views_cts.tcl flow/common/view_derates.tcl \
   signoff/dmc_lane.toml

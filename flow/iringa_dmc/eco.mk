@@ -10,7 +10,7 @@ TOP_ECO_ROUND_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
   LANE_VIEWS=$(TOP_LANE_VIEWS) ROUTING_VIEWS=$(TOP_ROUTING_VIEWS) NUM_CORES=8
 TOP_ECO_ORFS := $(TOP_ECO_ROUND_ORFS) FLOW_VARIANT=eco
 
-TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) flow/common/eco_round.tcl flow/common/eco_rounds.py \
+TOP_ECO_INPUTS = $(TOP_FINAL_INPUTS) flow/common/eco_round.tcl flow/common/block_antennas.tcl flow/common/eco_rounds.py \
   flow/common/restore_obstructions.tcl flow/common/macro_obstructions.tcl flow/iringa_dmc/eco.mk \
   flow/iringa_dmc/eco_route_setup.tcl flow/iringa_dmc/close_lanes.tcl flow/iringa_dmc/legalize_reach.tcl flow/common/eco_clock.tcl flow/common/eco_edits.tcl \
   flow/iringa_dmc/eco_edits.tcl flow/common/eco_wire_buffers.tcl flow/common/clock_fanout.tcl $(TOP_SDC)

@@ -44,5 +44,9 @@ close_lanes {Metal2 Metal3} 10
 close_lane_straps TopMetal1
 plain_clock_pins
 
-# Diodes at the lanes' pins
+# Diodes at the lanes' pins and the memories' inputs
 source $::env(COMMON_FLOW)/block_antennas.tcl
+
+# Supplies and legal places
+global_connect
+detailed_placement

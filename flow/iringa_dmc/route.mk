@@ -4,11 +4,14 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
 
-# Antennas at the lanes
+# Antennas at the lanes and the memories
 # The lanes' abstract carries no antenna values, so the hook before global
 # routing puts a diode beside every lane input and every gate that a lane
-# output drives.
+# output drives. The memories' own wire from a pin to its gates is left out
+# of check_antennas, so each memory input gets a diode too; the ECO rounds
+# add them again where their repairs took a pin away from its diode.
 export ANTENNA_BLOCKS = dmc_lane
+export ANTENNA_INPUT_BLOCKS = $(SRAM)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # The antenna repair at global route inserted 244 jumpers and 230 diodes in
 # run T4, and its incremental reroute had not ended after 45 minutes. The
