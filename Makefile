@@ -26,6 +26,7 @@ include scripts/utilization/rules.mk
 include scripts/routing/rules.mk
 include scripts/rc_correlation/rules.mk
 include scripts/gating/rules.mk
+include scripts/antenna/rules.mk
 
 # Reference model
 model-test:
@@ -67,7 +68,7 @@ top-signoff: top-eco lane-signoff
 	$(SIGNOFF) run signoff/iringa_dmc.toml; echo $$? > $(SIGNOFF_STATUS)/iringa_dmc
 
 own-checks: top-eco lane-eco-views
-	$(MAKE) -j1 -k scan latency power flat-timing clock-tree-report utilization partition-budgets flat-timing-excerpts
+	$(MAKE) -j1 -k scan latency power flat-timing clock-tree-report utilization partition-budgets flat-timing-excerpts antenna
 
 clean:
 	rm -rf build/*

@@ -35,7 +35,10 @@ the partition budgets.
      - Final layout, streamed by the flow with the SRAMs' layout merged in.
        The top's GDS also contains the four lanes, so you need no other
        layout.
-     - Sign-off DRC with the kit's decks, LVS and antenna check
+     - Sign-off DRC with the kit's decks, LVS and antenna check, and
+       ``make antenna``, the kit's antenna rule on the whole GDS in the
+       strict way (a diode or driver counts only from the metal layer that
+       joins it), the SRAMs' and lanes' own metal included
    * - ``NAME.lef``
      - Abstract written by OpenROAD from the final database. Obstructions are
        the block's own shapes, not a solid fill, and the supply pins stand on

@@ -628,7 +628,8 @@ sign-off's parasitics of the database that it starts from at all three
 corners, repairs slew and capacitance (with ``test_mode`` free of its case
 analysis), setup and hold, legalizes only new and resized cells, routes each
 changed net and the nets of the route stage's last violations globally and
-in detail, and repairs antennas. Nets that a round changes are timed without
+in detail, gives back any diode that its repairs took from a lane's or an
+SRAM's pin, and repairs antennas. Nets that a round changes are timed without
 wires until it has routed them, so a round's own slack is not a result. For
 that reason the buffers that the slew repair adds are sized afterwards on
 placement estimates of every net, to at most 0.3 ns of output slew: sized
@@ -652,6 +653,26 @@ times it, and the round is kept only if no slack class is worse by more than
 round's diodes. The kept database gets the lane master's Metal5 obstructions
 back before its final stage, so that the final layout carries the master of
 the lane's hand-off LEF.
+
+Antenna diodes at the blocks and memories
+-----------------------------------------
+
+The kit's antenna rule is judged on the GDS, where a net's metal and gates
+include those inside the lanes and the SRAMs. ``check_antennas`` and the
+router's repair see neither: the lane's abstract carries no antenna values,
+and an SRAM's LEF gives each input's gate area but leaves out the SRAM's own
+wire from the pin to its gates, which takes up to 41% of the limit. A diode
+or a driver protects a gate only from the metal layer that joins it, so the
+hook before global routing (``block_antennas.tcl``) puts an
+``sg13g2_antennanp`` beside every input of each lane and each SRAM, at both
+levels, and beside every gate that a lane output drives at the top, where
+the router joins it through the lowest metal. Each ECO round runs the same
+script after its repairs and adds a diode where a new buffer stands between
+a pin and its diode. ``make antenna`` then judges the final GDS of each
+level with a strict copy of the kit's antenna deck, made at run time, that
+counts each layer's metal unless a diode already joins the gate through that
+layer or a lower one, against the limit without a diode (200 for metal, 20
+for vias); see the record of run R11.
 
 Power
 -----

@@ -12,6 +12,7 @@ STEPS = [
     ("lane function", "signoff run signoff/dmc_lane.toml --only lock,design"),
     ("four-state reset", "make fourstate"),
     ("wire RC", "make layer-rc-check rc-correlation-test"),
+    ("antenna check", "make antenna-bad"),
     ("lane placement", "make lane-gpl"),
     ("lane checks", "make lane-check"),
     ("lane early", "make lane-early"),
