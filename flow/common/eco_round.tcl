@@ -172,8 +172,18 @@ eco_route $violating
 
 # Repair antennas
 # Each repair adds diodes and routes their nets again. The slew repair of
-# the next round sees the diodes.
+# the next round sees the diodes. The first repair also takes the nets
+# within ECO_ANTENNA_MARGIN percent of a limit: check_antennas leaves out a
+# cell's own Metal1, which the kit's rule on the GDS counts, and in run R11
+# a clock gate's GATE net at 199.92 of 200 on Metal4 in check_antennas was
+# at 201.1 on the GDS, 1.2 of it the cell's own Metal1.
 set rounds 0
+if {[info exists ::env(ECO_ANTENNA_MARGIN)] && $::env(ECO_ANTENNA_MARGIN) > 0} {
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  incr rounds
+}
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \

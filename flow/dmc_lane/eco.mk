@@ -30,7 +30,8 @@ $(LANE_ECO)/stamps/eco.sha: lane-eco-stamp-force $(LANE_STAMPS)/final.done
 # none on its net within BLOCK_ANTENNA_REACH um (block_antennas.tcl; the
 # hook before global routing placed one at each pin, and legalization took
 # some up to 75 um away, beyond the memories' 20 um halo), routes the changed
-# nets and repairs antennas; sign-off's extraction and timing of its result
+# nets and repairs antennas, first every net within ECO_ANTENNA_MARGIN
+# percent of a limit, since check_antennas leaves out the cells' own Metal1; sign-off's extraction and timing of its result
 # then decide whether it is kept. A rebuilt lane's first round with the
 # stock repair lost 0.52 ns of setup to wire buffers timed without wires.
 # Its rounds with hold repair to 0.12 ns lost as much again: the delay
@@ -49,7 +50,7 @@ $(LANE_ECO)/stamps/eco.done: $(LANE_ECO)/stamps/eco.sha
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/dmc_lane/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.0 DETAILED_ROUTE_END_ITERATION=30 \
 	    MAX_REPAIR_ANTENNAS_ITER_DRT=3 ECO_DRC_REPORT= ECO_EDITS_TCL=$(CURDIR)/flow/common/eco_edits.tcl \
-	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 BLOCK_ANTENNA_REACH=100"
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 BLOCK_ANTENNA_REACH=100 ECO_ANTENNA_MARGIN=10"
 	$(LANE_ECO_ORFS) elapsed
 	touch $@
 

@@ -32,7 +32,9 @@ $(TOP_STAMPS)/eco.sha: top-eco-stamp-force $(TOP_STAMPS)/final.done
 # free, puts a diode beside each lane or memory input and each gate that a
 # lane drives that has none on its net within BLOCK_ANTENNA_REACH um
 # (block_antennas.tcl), routes the changed nets and the route stage's last
-# violations, and repairs antennas. Sign-off's extraction and timing of its result then decide
+# violations, and repairs antennas, first every net within
+# ECO_ANTENNA_MARGIN percent of a limit, since check_antennas leaves out the
+# cells' own Metal1. Sign-off's extraction and timing of its result then decide
 # whether it is kept. The kept database gets the lane master's Metal5
 # obstructions back before its final stage.
 # Three rounds at most: in run R2 the second round left setup at -0.138 ns
@@ -52,7 +54,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	  --round-vars "CORNERS='slow typ fast' ECO_ROUTE_SETUP_TCL=$(CURDIR)/flow/iringa_dmc/eco_route_setup.tcl \
 	    ECO_REPAIR_TIMING=0 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_HELD_PORTS=test_mode \
 	    ECO_DRC_REPORT=$(CURDIR)/$(TOP_REPORTS)/5_route_drc.rpt ECO_EDITS_TCL=$(CURDIR)/flow/iringa_dmc/eco_edits.tcl \
-	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_PATH_SLEW=0.5 BLOCK_ANTENNA_REACH=100"
+	    ECO_CLOCK_TCL=$(CURDIR)/flow/common/eco_clock.tcl ECO_MAX_WIRE_LENGTH=4000 ECO_HOLD_SETUP_GUARD=0.3 ECO_NEW_BUFFER_SLEW=0.3 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_PATH_SLEW=0.5 BLOCK_ANTENNA_REACH=100 ECO_ANTENNA_MARGIN=10"
 	$(TOP_ECO_ORFS) elapsed
 	touch $@
 
