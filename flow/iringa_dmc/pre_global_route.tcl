@@ -27,8 +27,8 @@ source $::env(TOP_FLOW)/legalize_reach.tcl
 
 # Buffers at the lanes' long outputs and at bare input ports
 # Placed in front of the pins before the diodes, so that each new buffer gets
-# the diode that a gate driven by a lane gets; block_antennas.tcl legalizes
-# them with the diodes.
+# the diode that a gate driven by a lane gets; the detailed placement at the
+# end of this hook legalizes them with the diodes.
 source $::env(TOP_FLOW)/port_buffers.tcl
 buffer_lane_outputs dmc_lane sg13g2_buf_8 150
 buffer_bare_inputs sg13g2_buf_2
