@@ -174,12 +174,33 @@ eco_route $violating
 # Each repair adds diodes and routes their nets again. The slew repair of
 # the next round sees the diodes. The first repair also takes the nets
 # within ECO_ANTENNA_MARGIN percent of a limit: check_antennas leaves out a
-# cell's own Metal1, which the kit's rule on the GDS counts, and in run R11
-# a clock gate's GATE net at 199.92 of 200 on Metal4 in check_antennas was
-# at 201.1 on the GDS, 1.2 of it the cell's own Metal1.
+# cell's own Metal1, which the kit's rule on the GDS counts, and a clock
+# gate's GATE net in the lane at 199.92 of 200 on Metal4 in check_antennas
+# is at 201.1 on the GDS, 1.2 of it the cell's own Metal1 (run R11).
+# repair_antennas -ratio_margin tightens only the partial ratios, and the
+# kit's metal rules are cumulative ones, so for that repair the round lowers
+# every layer's partial and cumulative ratio in the database by the margin,
+# and puts the kit's ratios back before it routes.
 set rounds 0
 if {[info exists ::env(ECO_ANTENNA_MARGIN)] && $::env(ECO_ANTENNA_MARGIN) > 0} {
-  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  set factor [expr {1.0 - $::env(ECO_ANTENNA_MARGIN) / 100.0}]
+  set kit_ratios {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    lappend kit_ratios [list $rule [$rule getPAR] [$rule getCAR]]
+    if {[$rule getPAR] > 0} { $rule setPAR [expr {[$rule getPAR] * $factor}] }
+    if {[$rule getCAR] > 0} { $rule setCAR [expr {[$rule getCAR] * $factor}] }
+  }
+  puts "eco: antenna repair against ratios $::env(ECO_ANTENNA_MARGIN)% below the kit's"
+  repair_antennas
+  foreach saved $kit_ratios {
+    lassign $saved rule par car
+    if {$par > 0} { $rule setPAR $par }
+    if {$car > 0} { $rule setCAR $car }
+  }
+  set metal4 [[[ord::get_db_tech] findLayer Metal4] getDefaultAntennaRule]
+  puts "eco: the kit's ratios restored, Metal4 cumulative [$metal4 getCAR]"
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   incr rounds
