@@ -629,7 +629,8 @@ corners, repairs slew and capacitance (with ``test_mode`` free of its case
 analysis), setup and hold, legalizes only new and resized cells, routes each
 changed net and the nets of the route stage's last violations globally and
 in detail, gives back any diode that its repairs took from a lane's or an
-SRAM's pin, and repairs antennas. Nets that a round changes are timed without
+SRAM's pin, and repairs antennas, the first time against ratios 10% below
+the kit's (see "Antenna diodes at the blocks and memories"). Nets that a round changes are timed without
 wires until it has routed them, so a round's own slack is not a result. For
 that reason the buffers that the slew repair adds are sized afterwards on
 placement estimates of every net, to at most 0.3 ns of output slew: sized
@@ -668,7 +669,13 @@ hook before global routing (``block_antennas.tcl``) puts an
 levels, and beside every gate that a lane output drives at the top, where
 the router joins it through the lowest metal. Each ECO round runs the same
 script after its repairs and adds a diode where a new buffer stands between
-a pin and its diode. ``make antenna`` then judges the final GDS of each
+a pin and its diode. ``check_antennas`` also leaves out a cell's own Metal1,
+which brought a clock gate's enable net in the lane from 199.92 to 201.1 on
+the GDS, so each round's first antenna repair judges every layer against
+ratios 10% below the kit's; ``repair_antennas -ratio_margin`` tightens only
+partial ratios, and the kit's metal rules are cumulative, so the round sets
+the lower ratios in the database for that repair and puts the kit's back
+before it routes. ``make antenna`` then judges the final GDS of each
 level with a strict copy of the kit's antenna deck, made at run time, that
 counts each layer's metal unless a diode already joins the gate through that
 layer or a lower one, against the limit without a diode (200 for metal, 20

@@ -633,3 +633,20 @@ routed result.
      - clean (lane 1,695 s, top 6,960 s)
      - 897,976 (top)
      - ``r10_rtl_mends.rst``
+   * - R11
+     - 0c8e10f (b332897 for the lane to its routed GDS, with equal inputs)
+     - both
+     - both levels from an empty build with diodes at every lane and SRAM
+       input: the lane's first ECO rounds (b332897) left one clock-gate
+       enable net at 201.1 against 200 on the strict antenna deck, since
+       ``-ratio_margin`` does not tighten cumulative ratios; rounds with
+       the ratios lowered in the database (0c8e10f) leave none and the
+       lane passes sign-off (29 checks), at 68.003% utilization; the top
+       was built again on the new lane views
+     - lane +0.360, top +0.427 (round 2)
+     - 0.000
+     - lane +0.053, top +0.051 (round 2)
+     - 0
+     - lane clean (2,484 s), top not run
+     - 660,975 (lane)
+     - ``r11_antenna_diodes.rst``

@@ -1,0 +1,172 @@
+R11: antenna diodes at the lanes and memories, judged on the GDS
+================================================================
+
+The kit's antenna rule is judged on the GDS, where a net's metal and gates
+include those inside the lanes and the SRAMs. ``check_antennas``, the
+router's repair and sign-off's antenna check see neither, and the kit's
+antenna deck counts a net as protected as soon as a driver or a diode joins
+it through any layer, even one above the layer that it judges. R10's top
+passed all three, while the strict copy of the deck that ``make antenna``
+now runs (a diode or a driver counts only from the metal that joins it to
+the gate) finds one net over the limit in the top's GDS of a clean build
+of e6fe219, whose flow is R10's::
+
+   u_residual_buffer/g_sram[1].u_sram/u_macro/A_ADDR[5]: 226 on Metal3, against 200
+
+Run R11 rebuilds both levels from an empty build with the flow of 0c8e10f
+(the lane's stages up to its routed GDS ran at b332897, whose inputs to
+them are equal):
+
+* the hook before global routing puts an ``sg13g2_antennanp`` beside every
+  input of each lane and each SRAM, and at the top beside every gate that a
+  lane output drives, unless the net already has one within 40 um;
+* each ECO round puts back the diodes that its repairs took from those
+  pins (a diode within 100 um counts, since legalization beyond the SRAMs'
+  20 um halo takes some up to 75 um away);
+* each ECO round's first antenna repair judges every layer against ratios
+  10% below the kit's, since ``check_antennas`` leaves out a cell's own
+  Metal1 (see "Lane" below);
+* ``make antenna`` runs the strict deck on each level's final GDS and
+  checks that every guarded pin has a diode within 100 um
+  (``make antenna-reach``). It first fails on a 64 x 64 SRAM whose
+  ``A_ADDR[5]`` has a bare 200 um Metal2 wire (ratio 329.5 against 200),
+  passes on the same wire with a diode at its far end, and the reach check
+  fails on the lane's database before its diodes (846 pins without one).
+
+The RTL, constraints and floorplans are those of R10. Every stage ran at the
+thread count that the flow pins (eight, four for the lane's ECO rounds).
+
+Lane
+----
+
+The lane's base flow puts 325 diodes beside the SRAMs' 846 inputs; the
+other 521 inputs share a diode on their net within 40 um. The route stage
+adds 89 diodes of its own and ends with 0 violations and no antenna left in
+``check_antennas``; the base GDS has 414 diodes.
+
+The first ECO rounds ran the round script of b332897, whose first antenna
+repair was ``repair_antennas -ratio_margin 10``::
+
+   eco: start {'setup': 0.310876, 'hold': 0.018051, 'over': 10}
+   eco: round 1 {'setup': 0.32437, 'hold': 0.053405, 'over': 10} slack kept
+   eco: round 2 {'setup': 0.325059, 'hold': 0.053588, 'over': 0} slack kept
+
+That lane passed sign-off (SIGNOFF PASS dmc_lane, 30 checks), but the
+strict deck on its final GDS failed one net::
+
+   net with 8 gate items at (1494.40, 503.76) um: Ant.b_Metal4 201.1 against 200.0
+   ANTENNA FAIL dmc_lane: 1 nets over a limit
+
+It is the enable net of the clock gate
+``accumulator/entry_row[0].entry_column[3].t_gate/gate_cell`` (``GATE``),
+driven by a buffer, at 199.92 in ``check_antennas``, which
+leaves out the cell's own Metal1. The margin had taken no net:
+``-ratio_margin`` tightens only partial ratios, and the kit's metal rules
+are cumulative ones (``ANTENNACUMAREARATIO 200``, no partial ratio). With
+every cumulative ratio set to 180 in the database, ``check_antennas`` finds
+17 nets of that lane, this one among them. The round script now sets the
+lower ratios in the database for its first repair and puts the kit's back
+before it routes (0c8e10f), and the lane's ECO rounds ran again from the
+same base::
+
+   eco: start {'setup': 0.310876, 'hold': 0.018051, 'over': 10}
+   eco: antenna repair against ratios 10% below the kit's      (round 1: 43 diodes)
+   eco: round 1 {'setup': 0.359322, 'hold': 0.052676, 'over': 10} slack kept
+   eco: antenna repair against ratios 10% below the kit's      (round 2: 1 diode)
+   eco: round 2 {'setup': 0.359973, 'hold': 0.052861, 'over': 0} slack kept
+   eco: round 2 leaves nothing to repair
+
+Round 1's repair against the kit's own ratios then added 2 more diodes for
+one net, and both rounds end with no antenna in ``check_antennas``. The
+final lane has 460 diodes. The strict deck on its GDS::
+
+   antenna dmc_lane: 0 items in 0 nets, over 31 rules
+   ANTENNA PASS dmc_lane: 0 nets over a limit
+   antenna dmc_lane: 594.51 s, 2109432 kB
+
+A top built on the first lane's views (fc18f25, before the margin was
+mended) was stopped after its route stage. The strict deck on that routed GDS
+(1,805 s at three threads, 4.3 GB) found four nets, each within 1% of the
+limit: the first lane's clock-gate enable net (reported once, inside the
+lane) and three of the top's, at 201.7 and 200.5 on Metal3 and 200.5 on
+Metal5 (the inputs of two hold buffers, one of them driven straight from
+the input port ``res_data[10]``, and a net into a scan flip-flop). Such
+nets read just under 200 in ``check_antennas``, the margin being what
+takes them.
+
+The lane's views changed with it (its LEF's obstructions and the clock
+insertion, 0.9810 against 0.9809 ns at fast), so the top was built again
+from these views.
+
+The lane's record figures were renewed from this database with ``--only
+size,placement,routing,power,parasitics,slack,exceptions,constrained
+--record``, and its sign-off then passes::
+
+   PASS  antenna      1 of 1 items passed, 143 s
+   PASS  slack        42 of 42 items passed, 365 s
+   PASS  lvs          11 of 11 items passed, 1838 s
+   PASS  drc          3 of 3 items passed, 2484 s
+   PASS  mutants      2 of 2 items passed, 2611 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup is +0.360 ns (slow) and hold +0.053 ns (fast, shift mode), IR drop
+0.48%, power 41.01 mW on the workload at typical, register clock-pin slew
+40.4 ps, port registers within 0.281 ns of the mean clock arrival. The
+lane's sign-off ran in a copy of the checkout with no locked files beside
+it, hence ``lock`` not applicable; ``signoff lock`` passes in the
+repository.
+
+The 46 diodes of the ECO rounds take the lane's final utilization to
+68.003% (660,975 um2 of cells and 350,694 um2 of SRAMs over 1,487,676 um2
+of core) against 68% at most: a miss by 0.003 points, about 50 um2. The
+first ECO rounds, whose margin took no net, ended at 67.986%.
+
+.. image:: images/lane_r11_routed.png
+   :width: 480
+
+
+Top
+---
+
+The top's hook before global routing puts 2,307 diodes beside the lanes'
+inputs, the gates that the lanes drive and the SRAMs' inputs (3,614 pins
+and gates; 1,307 share a diode on their net within 40 um). The route
+stage adds 518 more and ends with 0 violations and one net over an
+antenna limit in ``check_antennas`` (``net7944`` into ``place27706``,
+474.68 on Metal2), which the ECO rounds take up. The base GDS has 2,825
+diodes.
+
+Its ECO rounds on sign-off's extraction::
+
+   eco: start {'setup': -0.368994, 'hold': -0.124389, 'over': 186}
+   eco: round 1 {'setup': 0.427563, 'hold': -0.014218, 'over': 34} slack kept
+   eco: round 2 {'setup': 0.427143, 'hold': 0.0506, 'over': 14} slack kept
+
+Round 1 gave back 8 diodes that its repairs took from guarded pins, and
+its first antenna repair, against ratios 10% below the kit's, took 51 nets
+(71 diodes); round 2 took 17 (20 diodes), then 3 more against the kit's
+own ratios. After round 2, seven pins at slow were over the 1 ns slew
+limit, the worst ``u_core_registers/eco_load_buffer_eco2_1129393/A`` at
+1.097 ns.
+
+At this commit the top's third round was running; its result, the strict
+antenna check of the top's final GDS and the top's sign-off are not in
+this record yet.
+
+Own checks
+----------
+
+The own checks have not been run on R11's netlists at this commit, except
+the antenna checks: ``make antenna-bad`` (the bad input fails at 329.5 on
+Metal2, the same wire with a diode passes) and the strict deck on the
+lane's final GDS (0 nets).
+
+What stays open
+---------------
+
+* The lane's final utilization, 68.003% against 68% at most
+  (``signoff/pending``).
+* The top's starting utilization, as in R10 (``signoff/pending``).
+* The top of R11: third ECO round, strict antenna check and sign-off not
+  ended at this commit.
