@@ -643,9 +643,9 @@ routed result.
        the ratios lowered in the database (0c8e10f) leave none and the
        lane passes sign-off (29 checks), at 68.003% utilization; the top
        was built again on the new lane views
-     - lane +0.360, top +0.427 (round 2)
+     - lane +0.360, top +0.427
      - 0.000
-     - lane +0.053, top +0.051 (round 2)
+     - lane +0.053, top +0.051
      - 0
      - lane clean (2,484 s), top not run
      - 660,975 (lane)

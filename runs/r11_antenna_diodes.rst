@@ -150,9 +150,43 @@ own ratios. After round 2, seven pins at slow were over the 1 ns slew
 limit, the worst ``u_core_registers/eco_load_buffer_eco2_1129393/A`` at
 1.097 ns.
 
-At this commit the top's third round was running; its result, the strict
-antenna check of the top's final GDS and the top's sign-off are not in
-this record yet.
+Round 3 kept setup and hold and left the seven pins::
+
+   eco: round 3 {'setup': 0.427142, 'hold': 0.050696, 'over': 14} slack kept
+   eco: kept round 3
+
+The seven pins (counted once in each mode) lie on net
+``u_core_registers/_0383_``: an ``sg13g2_nor2_2``, the kit's largest
+``nor2``, drives loads spread over 540 um (x = 984 to 1,526 um). Each round
+buffered the load pins that sizing could not mend, six on this net in
+round 3, at the far loads: the ``nor2`` keeps the long wire, and the
+buffered net no longer shows as over a limit to the round's halfway wire
+buffer, which comes after. The worst pin reads 1.21 ns after round 3
+(1.097 ns after round 2). A buffer at the driver's output is the mend; it
+was not made in this run.
+
+.. image:: images/top_r11_routed.png
+   :width: 480
+
+Top sign-off
+------------
+
+The top's sign-off ran on the database after round 3, with ``--record``
+(its figures written to ``runs/signoff.csv``, so its record check does not
+compare them), at ten cores, beside the own checks. When this commit was
+made every check that had ended passed but one::
+
+   FAIL  electrical   17 of 19 items passed, 157 s
+           fail slew/func/slow_1p08V_125C: 7 pins over; worst u_core_registers/eco_load_buffer_eco3_229451/A 1.21 ns (at most 1)
+           fail slew/shift/slow_1p08V_125C: 7 pins over; worst u_core_registers/eco_load_buffer_eco3_229451/A 1.21 ns (at most 1)
+   PASS  antenna      1 of 1 items passed, 139 s
+   PASS  slack        36 of 36 items passed, 160 s
+   PASS  clocks       16 of 16 items passed, 307 s
+   PASS  ir           2 of 2 items passed, 543 s
+   PASS  routing      6 of 6 items passed, 564 s
+   PASS  mutants      2 of 2 items passed, 674 s
+
+and LVS and DRC were still running.
 
 Own checks
 ----------
@@ -168,5 +202,6 @@ What stays open
 * The lane's final utilization, 68.003% against 68% at most
   (``signoff/pending``).
 * The top's starting utilization, as in R10 (``signoff/pending``).
-* The top of R11: third ECO round, strict antenna check and sign-off not
-  ended at this commit.
+* The top's slew: seven pins over 1 ns at slow (``signoff/pending``).
+* The top of R11: its LVS, DRC and the strict antenna check of its GDS had
+  not ended at this commit.
