@@ -188,13 +188,47 @@ made every check that had ended passed but one::
 
 and LVS and DRC were still running.
 
+Antennas on the top's GDS
+-------------------------
+
+The strict deck on the top's final GDS (lanes and SRAMs included, 1,719 s
+at four threads, 4.3 GB)::
+
+   net with 12 gate items at (1903.48, 1856.99) um: Ant.b_Metal2 208.6 against 200.0
+   ANTENNA FAIL iringa_dmc: 1 nets over a limit
+
+The gate is the input of the hold delay cell ``hold18044`` inside
+``u_lane1``, the only load of the lane's ``ref_addr[6]`` pin, 95 um from it
+(top net ``lane_ref_addr[15]``). The diode beside the pin,
+``block_antenna_869``, stands 19 um outside the lane, and the top's router
+joins it to the pin through Metal3: its Metal2 stub at x = 1905.6 um and
+the pin's at x = 1902.24 um meet only on a Metal3 segment at
+y = 1748.88 um. On Metal2 the diode does not count, and the lane's own wire
+from the pin to the gate, under the limit in the lane's GDS alone, goes over
+it with the top's Metal2 at the pin. The other three lanes' copies of that
+net pass. A diode inside the lane beside each of its inputs, on the lane's
+own lower metal, is the mend; it needs the lane and the top built again and
+was not made in this run. The item is listed in ``signoff/pending``.
+
+``make antenna-reach``: the lane's database before its diodes fails (846
+pins without a diode on their net), the final lane passes (846 guarded
+pins, the farthest diode 75.0 um away) and the final top passes (3,614
+pins and gates, the farthest 72.1 um).
+
 Own checks
 ----------
 
-The own checks have not been run on R11's netlists at this commit, except
-the antenna checks: ``make antenna-bad`` (the bad input fails at 329.5 on
-Metal2, the same wire with a diode passes) and the strict deck on the
-lane's final GDS (0 nets).
+On R11's final netlists, each check first failing on its bad input::
+
+   SCAN PASS      lane 2 of 2 chains, top 12 of 12
+   LATENCY1 5 cycles (least 5) over 24 of 24 beats, bound 5 cycles: PASS
+   LATENCY2 netlist 1 register stage(s) from P and residual registers to the result register, bound 1 cycle: PASS
+   typ_1p20V_25C      1.20 V, 25 C    20.017   192.450   10.4%   PASS     yes
+   slow_1p08V_125C   1.08 V, 125 C    16.375   159.987   10.2%   PASS      no
+   POWER PASS
+
+Idle power and the sustained figures are estimates (activity from a run
+without cell delays). OWN_REST
 
 What stays open
 ---------------
@@ -203,5 +237,6 @@ What stays open
   (``signoff/pending``).
 * The top's starting utilization, as in R10 (``signoff/pending``).
 * The top's slew: seven pins over 1 ns at slow (``signoff/pending``).
-* The top of R11: its LVS, DRC and the strict antenna check of its GDS had
-  not ended at this commit.
+* The top's GDS on the strict antenna deck: one net at 208.6 against 200
+  on Metal2, inside lane 1 (``signoff/pending``).
+* The top of R11: its DRC had not ended at this commit.
