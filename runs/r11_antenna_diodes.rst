@@ -228,7 +228,25 @@ On R11's final netlists, each check first failing on its bad input::
    POWER PASS
 
 Idle power and the sustained figures are estimates (activity from a run
-without cell delays). OWN_REST
+without cell delays). Flat timing across both levels (sign-off's
+extraction of each)::
+
+     mode     corner  setup WNS  setup TNS  violators   hold WNS   hold TNS  violators
+     func       slow      0.427      0.000          0      0.083      0.000          0
+     func       fast      2.354      0.000          0      0.051      0.000          0
+   Worst slack across the lane ports and inside the lanes, setup then hold
+     mode     corner  top to lane  lane to top  inside lane  top to lane  lane to top  inside lane
+     func       slow        1.201        1.508        0.490        0.958        0.339        0.242
+     func       fast        2.785        2.965        5.180        0.277        0.105        0.064
+   FLAT TIMING PASS
+   PARTITION BUDGETS MET      (least margin 0.107 ns, job_* input hold in shift)
+   CLOCK TREE REPORT PASS, every group reached at every corner
+   FAIL lane final: 68.00% of the core (660,975 + 350,694 um2 over 1,487,676 um2), bounds 50% to 68%
+   FAIL top start: 45.66% of the own region (566,565 + 903,901 um2 over 3,220,382 um2), target 52% within 1 point either way
+   PASS top final: 56.03% of the own region (900,518 + 903,901 um2 over 3,220,382 um2), bounds 45% to 66%
+   UTILIZATION FAIL: 6 of 8 items pass
+
+The lane's final figure prints as 68.00%; it is 68.003%, over the bound.
 
 What stays open
 ---------------
