@@ -647,6 +647,6 @@ routed result.
      - 0.000
      - lane +0.053, top +0.051
      - 0
-     - lane clean (2,484 s), top not run
+     - lane clean (2,484 s), top not ended after 112 min
      - 660,975 (lane)
      - ``r11_antenna_diodes.rst``

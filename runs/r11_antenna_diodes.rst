@@ -185,8 +185,11 @@ made every check that had ended passed but one::
    PASS  ir           2 of 2 items passed, 543 s
    PASS  routing      6 of 6 items passed, 564 s
    PASS  mutants      2 of 2 items passed, 674 s
+   PASS  lvs          11 of 11 items passed, 900 s
 
-and LVS and DRC were still running.
+The kit's DRC was still running after 112 minutes (one of its nine decks
+left), so the top has no sign-off verdict and no renewed record figures at
+this commit; its DRC result is not known.
 
 Antennas on the top's GDS
 -------------------------
