@@ -638,7 +638,11 @@ without wires they came as ``sg13g2_buf_1`` driving up to 253 fF once
 routed, and every such round lost setup (runs L9, R1; record L10 to T14).
 The round's clock edits strengthen slow clock nets, including those that the
 route stage's repair buffered, and give register clock pins on long
-upper-level clock wires a buffer of their own. At the top, a net that
+upper-level clock wires a buffer of their own. A net whose driver has no
+larger size of its function and still has a load over a slew or capacitance
+limit after sizing gets an ``sg13g2_buf_8`` beside its driver, which then
+drives every load: the weak driver sees a short wire and the buffer, which
+has larger sizes, the long one. At the top, a net that
 sign-off's wires still leave over a slew or capacitance limit once sizing is
 done (a driver with no larger size, or a load at the far end of a long wire)
 gets an ``sg13g2_buf_8`` halfway between its driver and its far loads: the
@@ -663,14 +667,21 @@ include those inside the lanes and the SRAMs. ``check_antennas`` and the
 router's repair see neither: the lane's abstract carries no antenna values,
 and an SRAM's LEF gives each input's gate area but leaves out the SRAM's own
 wire from the pin to its gates, which takes up to 41% of the limit. A diode
-or a driver protects a gate only from the metal layer that joins it, so the
-hook before global routing (``block_antennas.tcl``) puts an
-``sg13g2_antennanp`` beside every input of each lane and each SRAM, at both
-levels, and beside every gate that a lane output drives at the top, where
-the router joins it through the lowest metal. Each ECO round runs the same
-script after its repairs and adds a diode where a new buffer stands between
-a pin and its diode. ``check_antennas`` also leaves out a cell's own Metal1,
-which brought a clock gate's enable net in the lane from 199.92 to 201.1 on
+or a driver protects a gate only from the metal layer that joins it: a diode
+that the router joins to a pin's Metal2 only through Metal3 does not count
+on Metal2. The hook before global routing (``block_antennas.tcl``) therefore
+gives every SRAM input, at both levels, and every input port of the lane an
+``sg13g2_antennanp`` of its own on the pin's own track, in the first row
+outward of the SRAM (inward of the lane's edge) with room for it, fixed
+before legalization moves the other cells out of its way, so that the router
+joins diode and pin by a straight wire on the pin's layer. The top's wire at
+a lane input thus meets the lane's diode inside the lane on the pin's layer
+or below. At the top a diode also stands beside every lane input and beside
+every gate that a lane output drives, where the router joins it through the
+lowest metal. Each ECO round runs the same script after its repairs and adds
+a diode, on the pin's track where a spot is free, where a new buffer stands
+between a pin and its diode. ``check_antennas`` also leaves out a cell's own
+Metal1, which can take a net from just under the limit to just over it on
 the GDS, so each round's first antenna repair judges every layer against
 ratios 10% below the kit's; ``repair_antennas -ratio_margin`` tightens only
 partial ratios, and the kit's metal rules are cumulative, so the round sets

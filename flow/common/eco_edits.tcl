@@ -79,18 +79,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "eco: $upsized drivers upsized for slew and capacitance"
 
-# Buffer the load pins that sizing cannot mend
+# Buffer the drivers that sizing cannot mend
 # A driver with no larger size of its function keeps its loads over their
-# limits: run R6's lane ended its three rounds with a memory's data pin
-# (banks/bank[1].macro A_DIN[47]) at 0.658 ns of slew against its 0.5952 ns,
-# driven by a hold delay cell (sg13g2_dlygate4sd3_1) about 400 um away, and
-# the slew repair that follows, on placement estimates, saw nothing to
-# mend. Each such load pin gets an sg13g2_buf_4 beside it, which then drives
-# only that pin; the delay cell keeps its wire and gains a little delay.
-proc eco_buffer_unsizable_loads {} {
+# limits. Such a net gets an sg13g2_buf_8 beside its driver, which then
+# drives every load: the weak driver sees a short wire, and the buffer,
+# which has larger sizes for later rounds, the long one. A buffer beside a
+# load over the limit mends only that pin, and only where the pin's own
+# limit is the tighter one: in run R11 the top's rounds so buffered six
+# loads of u_core_registers/_0383_, an sg13g2_nor2_2 (the kit's largest
+# nor2) whose loads spread over 540 um; the nor2 kept the long wire, and the
+# new buffers' inputs read up to 1.21 ns against the 1 ns limit at sign-off.
+# Nets with a port, and clock nets, are left to the slew repair and the
+# clock edits.
+proc eco_buffer_unsizable_drivers {} {
   set block [ord::get_db_block]
-  set microns [$block getDbUnitsPerMicron]
-  set loads {}
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set nets [dict create]
   foreach check {-max_slew -max_capacitance} {
     sta::redirect_string_begin
     report_check_types $check -violators -digits 3
@@ -103,30 +107,48 @@ proc eco_buffer_unsizable_loads {} {
       if {![llength $net]} continue
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} continue
-      set master [get_property [get_cells -of_objects $driver] ref_name]
-      if {![string match sg13g2_* $master] || [string match *lgcp* $master]} continue
-      if {[eco_next_size $master] ne ""} continue
-      lappend loads [get_property $pin full_name]
+      set master_name [get_property [get_cells -of_objects $driver] ref_name]
+      if {![string match sg13g2_* $master_name] || [string match *lgcp* $master_name]} continue
+      if {[eco_next_size $master_name] ne ""} continue
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      dict lappend nets [[$iterm getNet] getName] [get_property $pin full_name]
     }
   }
   set count 0
   set round $::env(FLOW_VARIANT)
-  foreach name [lsort -unique $loads] {
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
+  dict for {net_name pins} $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [eco_clock_leaf_p $net]} {
+      puts "eco: $net_name over a limit, left to the slew repair (a port's or a clock net)"
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
     if {!$found} {
-      error "eco: no place for $name"
+      error "eco: no place for the driver of $net_name"
     }
     incr count
-    insert_buffer -load_pins [list $name] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
-      -buffer_name eco_load_buffer_${round}_$count -net_name eco_load_net_${round}_$count
-    puts "eco: $name buffered, its driver has no larger size"
+    set name eco_driver_buffer_${round}_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set load_net [odb::dbNet_create $block eco_driver_net_${round}_$count]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $load_net
+      incr loads
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name beside [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName], no larger size) drives its $loads loads; over a limit: [join [lsort -unique $pins] { }]"
   }
-  puts "eco: $count load pins buffered where sizing could not mend their driver"
+  puts "eco: $count drivers buffered where sizing could not mend them"
 }
-eco_buffer_unsizable_loads
+eco_buffer_unsizable_drivers
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # Setup by sizing alone

@@ -166,6 +166,7 @@ if {$::env(ECO_REPAIR_TIMING)} {
 # Diodes that the repairs took away from a block's or memory's pins
 # A buffer put in front of a pin leaves its diode on the driver's side; see
 # block_antennas.tcl. The round legalizes and routes the new diodes.
+set ::block_antenna_eco 1
 source $::env(COMMON_FLOW)/block_antennas.tcl
 eco_legalize
 eco_route $violating

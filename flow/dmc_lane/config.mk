@@ -45,10 +45,13 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # Synthesis gives 28,408 cells of 453,100 um2 without ABC's 1,705 buffers,
 # and 350,700 um2 of memories. At 54% of the core that asks for 1.49 mm2;
 # the planned 1,525 x 795 um outline, scaled at its aspect ratio, becomes
-# 3519 sites by 233 rows, 1689.12 x 880.74 um. Margins of 9.6 and 7.56 um keep
-# the core on the site grid.
+# the 1,708.32 x 895.86 um die that the locked outline goal holds. The core
+# takes 3539 sites by 235 rows, 1698.72 x 888.30 um, within margins of 4.8
+# and 3.78 um that keep it on the site grid: a diode on every input and
+# every memory input (1,162 in all, pre_global_route.tcl) takes about
+# 6,300 um2, and the final cells must stay within 68% of the core.
 export DIE_AREA = 0 0 1708.32 895.86
-export CORE_AREA = 9.6 7.56 1698.72 888.30
+export CORE_AREA = 4.8 3.78 1703.52 892.08
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/post_floorplan.tcl

@@ -9,7 +9,7 @@
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal5 0.10
 
-# Diodes at the memories' inputs
+# Diodes at the memories' inputs and the lane's input ports
 source $::env(COMMON_FLOW)/block_antennas.tcl
 
 # Supplies and legal places
