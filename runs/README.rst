@@ -650,3 +650,19 @@ routed result.
      - lane clean (2,484 s), top not ended after 112 min
      - 660,975 (lane)
      - ``r11_antenna_diodes.rst``
+   * - R12
+     - 8130b22
+     - lane
+     - lane from synthesis with diodes fixed on the tracks of every SRAM
+       input and input port (1,162) and a core of 1,508,973 um2, routed
+       with 0 violations at 67.46% before the ECO; its first ECO rounds
+       added the diodes a second time (the route setup ran the diode
+       script before the round's mode was set) and were stopped; the
+       rounds run again, the top not yet built
+     - lane -0.013 (base)
+     - -0.024 (base)
+     - lane +0.010 (base)
+     - 0
+     - not run
+     - 667,189 (lane base)
+     - ``r12_track_diodes.rst``
