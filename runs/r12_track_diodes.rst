@@ -42,6 +42,12 @@ added 44 diodes and detailed routing 8 more; detailed routing took
 holds 667,189 um2 of cells, 67.46% of the core with the SRAMs, before
 the ECO rounds.
 
+The strict antenna deck on the base lane's GDS (``make antenna-lane`` with
+that GDS and its own output folder, four threads)::
+
+   antenna dmc_lane: 0 items in 0 nets, over 31 rules
+   ANTENNA PASS dmc_lane: 0 nets over a limit
+
 Sign-off's extraction of the base (the ECO's round 0)::
 
    eco: start {'setup': -0.013419, 'hold': 0.009914, 'over': 14}
