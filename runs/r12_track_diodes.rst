@@ -70,16 +70,41 @@ of the base flow::
 
 Round 1 was still kept on its slack (setup +0.039 ns, hold +0.008 ns, 6
 pins over a slew limit). Round 2 added 1,132 more, and its detailed
-routing started from 16,308 violations; it was stopped after four hours.
-The route setup now sets the ECO mode before it sources the hook (commit
-after 8130b22), so that a round adds a diode only where a guarded pin has
-none on its net within 100 um, and the rounds run again from the same
-base.
+routing started from 16,308 violations; it was stopped. The route setup
+now sets the ECO mode before it sources the hook (db40571), so that a
+round adds a diode only where a guarded pin has none on its net within
+100 um.
+
+Lane, ECO rounds of db40571
+---------------------------
+
+From the same base::
+
+   Block antennas: 1 diodes added, 1 of them on a pin's track; 1161 pins and gates already had one
+   eco: 4 drivers upsized for slew and capacitance
+   eco: 0 drivers buffered where sizing could not mend them
+   eco: round 1 {'setup': 0.11455, 'hold': 0.016407, 'over': 0} slack kept
+   eco: round 1 leaves nothing to repair
+
+Round 1's antenna repair, against ratios 10% below the kit's, added 18
+diodes and the repair against the kit's own one more; the final lane has
+1,234 diodes. Its utilization check (``check_utilization.py`` against the
+lane's targets)::
+
+   PASS lane start: 53.66% of the core (458,949 + 350,694 um2 over 1,508,973 um2), target 54% within 1 point either way
+   PASS lane final: 67.47% of the core (667,391 + 350,694 um2 over 1,508,973 um2), bounds 50% to 68%
+
+The strict antenna deck on the final lane GDS (581 s, four threads)::
+
+   antenna dmc_lane: 0 items in 0 nets, over 31 rules
+   ANTENNA PASS dmc_lane: 0 nets over a limit
+
+The lane's views were written after the round, one corner a session.
 
 Not run in R12 at this commit
 -----------------------------
 
-The lane's views, its sign-off, the top (built again on the new views),
-its ECO rounds and sign-off, the strict antenna deck and the own checks on
-the final GDS and netlists: R11's figures stand for both levels in the
+The top (built again on the new lane views), its ECO rounds and
+sign-off, the strict antenna deck on its GDS and the own checks on the
+final netlists of both levels: R11's figures stand for the top in the
 README until they have run.
