@@ -651,18 +651,18 @@ routed result.
      - 660,975 (lane)
      - ``r11_antenna_diodes.rst``
    * - R12
-     - 8130b22
+     - 8130b22, db40571 (lane ECO)
      - lane
      - lane from synthesis with diodes fixed on the tracks of every SRAM
-       input and input port (1,162) and a core of 1,508,973 um2, routed
-       with 0 violations at 67.46% before the ECO; its first ECO rounds
-       added the diodes a second time (the route setup ran the diode
-       script before the round's mode was set) and were stopped; the
-       rounds run again, the top not yet built
-     - lane -0.013 (base)
-     - -0.024 (base)
-     - lane +0.010 (base)
+       input and input port (1,162) and a core of 1,508,973 um2; its first
+       ECO rounds added the diodes a second time (the route setup ran the
+       diode script before the round's mode was set) and were stopped;
+       rounds of db40571 end after one round, SIGNOFF PASS (29 checks),
+       utilization 67.47%, strict antenna deck clean; the top not yet built
+     - lane +0.115
+     - 0.000
+     - lane +0.016
      - 0
-     - not run
-     - 667,189 (lane base)
+     - lane clean (1,833 s)
+     - 667,391 (lane)
      - ``r12_track_diodes.rst``

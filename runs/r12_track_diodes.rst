@@ -101,6 +101,27 @@ The strict antenna deck on the final lane GDS (581 s, four threads)::
 
 The lane's views were written after the round, one corner a session.
 
+Lane sign-off
+-------------
+
+``signoff run signoff/dmc_lane.toml --record -j 10`` on the lane after the
+round (its figures written to ``runs/signoff.csv``, so the record check
+does not compare them)::
+
+   PASS  antenna      1 of 1 items passed, 58 s
+   PASS  electrical   19 of 19 items passed, 101 s
+   PASS  slack        42 of 42 items passed, 106 s
+   PASS  ir           2 of 2 items passed, 413 s
+   PASS  lvs          11 of 11 items passed, 566 s
+   PASS  drc          3 of 3 items passed, 1833 s
+   SIGNOFF PASS dmc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.115 ns (slow), hold +0.016 ns (fast, shift mode), no pin over a
+slew, capacitance or fanout limit (the worst, an SRAM data input, at
+0.581 ns against 0.595 ns), IR drop 0.42% on VDD and 0.51% on VSS, power
+40.96 mW on the workload at typical, register clock-pin slew 48.2 ps, port
+registers within 0.351 ns of the mean clock arrival.
+
 Not run in R12 at this commit
 -----------------------------
 

@@ -5,18 +5,18 @@ dmc_lane,bench_idle_start_ns,21695
 dmc_lane,bench_mblocks_per_s,2.9231
 dmc_lane,bench_workload_end_ns,224195
 dmc_lane,bench_workload_start_ns,40485.9
-dmc_lane,cell_area_um2,660975
-dmc_lane,core_area_um2,1.48768e+06
+dmc_lane,cell_area_um2,667391
+dmc_lane,core_area_um2,1.50897e+06
 dmc_lane,die_area_um2,1.53042e+06
 dmc_lane,excepted_endpoints,0
 dmc_lane,exceptions,4
-dmc_lane,hold_slack_ns,0.052861
+dmc_lane,hold_slack_ns,0.016407
 dmc_lane,period_ns,8.333
-dmc_lane,power_mw,41.0138
-dmc_lane,setup_slack_ns,0.359973
+dmc_lane,power_mw,40.9563
+dmc_lane,setup_slack_ns,0.11455
 dmc_lane,synth_cells,30648
 dmc_lane,timed_endpoints,20852
-dmc_lane,wire_length_um,2.07702e+06
+dmc_lane,wire_length_um,2.08562e+06
 iringa_dmc,bench_cmd_ready_after_reset_cycles,4
 iringa_dmc,bench_idle_end_ns,45694
 iringa_dmc,bench_idle_start_ns,21695
