@@ -101,6 +101,12 @@ The strict antenna deck on the final lane GDS (581 s, four threads)::
 
 The lane's views were written after the round, one corner a session.
 
+The routed lane after its ECO round (``flow/common/picture_routed.tcl``,
+fill hidden):
+
+.. image:: images/lane_r12_routed.png
+   :width: 480
+
 Lane sign-off
 -------------
 
